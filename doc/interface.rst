@@ -287,7 +287,10 @@ Resets at the interface
      - Outcome
    * - ``rst_n`` asserted during an AHB transfer, in any ``hclk`` or core cycle
      - ERROR, unless the core has already completed the transfer, in which case
-       OKAY with its data. A write that got ERROR has changed nothing.
+       OKAY with its data. A register write that got ERROR has changed nothing
+       beyond what the reset clears. A table write that got ERROR has landed
+       whole or not at all, and it lands only when the reset reaches the core
+       in the cycle in which the write is carried out.
    * - AHB transfer starting while ``rst_n`` is asserted
      - ERROR
    * - AHB transfer starting in the first ``hclk`` cycle after ``rst_n`` rises
@@ -298,7 +301,12 @@ Resets at the interface
    * - ``hresetn`` asserted during an AHB transfer
      - The transfer is abandoned. A write that the core had not carried out is
        dropped; one it had carried out stays.
-   * - AHB transfer starting in the first ``hclk`` cycle after ``hresetn`` rises
+   * - AHB transfer starting in the first or second ``hclk`` cycle after
+       ``hresetn`` rises
+     - ignored, with a zero-wait OKAY, because the slave leaves reset through a
+       two-flop synchronizer; a master reset by the same signal must wait for
+       it
+   * - AHB transfer starting in the first cycle after the slave has left reset
      - carried out, with extra wait states until the core side of the handshake
        is idle
    * - samples while ``rst_n`` is asserted

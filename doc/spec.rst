@@ -88,6 +88,9 @@ The kit cells of the clock structure have fixed instance names in
    * - ``u_bc_tmux``, ``u_core_tmux``, ``u_bc2x_tmux``, ``u_hclk_tmux``
      - ``sky130_fd_sc_hd__mux2_2``
      - test multiplexer (A0 functional clock, A1 ``scan_clk``, S ``scan_mode``)
+   * - ``u_fmt_bc_hold``, ``u_fmt_bc2x_hold``
+     - ``sky130_fd_sc_hd__or2_1``, ``sky130_fd_sc_hd__and2b_1``
+     - leg enable held on the ``bc_clk`` leg in ``scan_mode``
    * - ``u_fmt_bc_and``, ``u_fmt_bc2x_and``
      - ``sky130_fd_sc_hd__and2_2``
      - switch leg gate (A leg clock, B leg enable)

@@ -1,0 +1,245 @@
+Kingaroy-TPP timing constraints
+===============================
+
+The constraints of ``kingaroy_tpp`` are one SDC entry file,
+``constraints/kingaroy_tpp.sdc``, which synthesis, the layout flow and sign-off
+all read. It sources one file for the clocks and one for each interface. The
+mode is taken from the variable ``SIGNOFF_MODE``, which sign-off sets for each
+of its modes. The flow may leave it unset, and then reads the main mode,
+``func10g``. Any other value stops the SDC with an error.
+
+Clocks and periods follow the Kingaroy-TPP specification (Clocks), and port
+timing follows the Kingaroy-TPP interface (Ports).
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+     - ``fmt_clk``
+   * - ``func10g``
+     - ``bc_clk``, ``core_clk``, ``bc2x_clk``, ``fmt_clk``, ``hclk``
+     - ``scan_mode`` = 0, ``scan_en`` = 0, ``u_fmt_bc2x_and/B`` = 1,
+       ``u_fmt_bc_and/B`` = 0
+     - 12.475 ns, master ``bc2x_clk``
+   * - ``func5g``
+     - ``bc_clk``, ``core_clk``, ``bc2x_clk``, ``fmt_clk``, ``hclk``
+     - ``scan_mode`` = 0, ``scan_en`` = 0, ``u_fmt_bc2x_and/B`` = 0,
+       ``u_fmt_bc_and/B`` = 1
+     - 24.950 ns, master ``bc_clk``
+   * - ``shift``
+     - ``scan_clk``
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - not defined, ``scan_clk`` passes the switch
+
+The switch pins belong to ``u_clocks`` and are named as in the flat netlist
+(``u_clocks.u_fmt_or/X``). Every mode is timed at the slow and fast corners
+and at the typical one.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Setup uncertainty (ns)
+   * - ``bc_clk``
+     - port
+     - 24.950
+     - 0.7485
+   * - ``core_clk``
+     - port
+     - 9.980
+     - 0.2994
+   * - ``bc2x_clk``
+     - port
+     - 12.475
+     - 0.37425
+   * - ``fmt_clk``
+     - ``u_clocks.u_fmt_or/X``, generated, divide by 1
+     - 12.475 or 24.950
+     - 0.37425 or 0.7485
+   * - ``hclk``
+     - port
+     - 20.000
+     - 0.6
+   * - ``scan_clk``
+     - port
+     - 50.000
+     - 1.5
+
+Setup uncertainty is 3% of each period, and hold uncertainty is 0.05 ns on
+every clock. All rising edges lie at 0. ``bc_clk``, ``core_clk``, ``bc2x_clk``
+and ``fmt_clk`` are timed together over their common period of 49.9 ns, with
+no exception between them.
+
+``fmt_clk`` is created with ``-combinational``, so its source latency is taken
+through the test multiplexer and the live leg gate only. Each mode creates it
+once, so no pin carries two generated clocks. Cells and nets carry a 5%
+derate, early and late. The memories have a typical view only, and their cells
+carry 10%.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Modes
+     - Clock
+     - Input (ns)
+     - Output (ns)
+   * - ``dig_sample``, ``dig_bcr``
+     - functional
+     - ``bc_clk``
+     - 0.0 min, 10.0 max
+     -
+   * - ``ser_word``, ``ser_valid``, ``ser_first``
+     - ``func10g``
+     - ``fmt_clk``
+     -
+     - 0.0 min, 5.6 max
+   * - ``ser_word``, ``ser_valid``, ``ser_first``
+     - ``func5g``
+     - ``fmt_clk``
+     -
+     - 0.0 min, 11.2 max
+   * - ``ahb_*``
+     - functional
+     - ``hclk``
+     - 0.0 min, 10.0 max
+     - 0.0 min, 10.0 max
+   * - every port but the clocks, ``scan_mode`` and ``scan_en``
+     - ``shift``
+     - ``scan_clk``
+     - 0.0 min, 10.0 max
+     - 0.0 min, 10.0 max
+
+Every budget counts from the mean clock arrival at the registers of its clock.
+The delays are written as ``set_input_delay {*}[at_mean_arrival CLOCK]``,
+which gives ``-clock CLOCK`` on ideal clocks. Once ``clock_tree_built`` is 1,
+it adds a ``-reference_pin`` at the register nearest the mean arrival at every
+corner. The SDC must therefore be read again after the clock tree is built,
+with that variable set. A delay that already has a reference pin cannot be
+replaced in the same session.
+
+In ``shift`` the tester drives and strobes every pin on ``scan_clk``. A fifth
+of the period each way leaves 30 ns for the first and last stage of a chain.
+
+Every input is driven by ``sky130_fd_sc_hd__buf_2``, clocks included, and every
+output carries 20 fF.
+
+Exceptions and case analysis
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Modes
+     - Reason
+   * - ``scan_mode`` = 0, ``scan_en`` = 0
+     - functional
+     - The test multiplexers pass the functional clocks, the reset
+       synchronizers are in use, the clock gates follow their enables and the
+       scan flops take their functional data.
+   * - switch leg gates held
+     - functional
+     - The live leg's enable is held at 1 and the other at 0, so ``fmt_clk``
+       is one clock through the OR and no clock path runs through the enable
+       flops.
+   * - ``scan_mode`` = 1, ``scan_en`` = 1
+     - ``shift``
+     - ``scan_clk`` drives every tree and every chain shifts. The switch stays
+       on its ``bc_clk`` leg through its own hold gates.
+   * - ``set_max_delay 9.98 -ignore_clock_latency`` between ``hclk`` and the
+       four PLL clocks, both ways, with ``set_false_path -hold``
+     - functional
+     - ``hclk`` is asynchronous. Every path between it and the PLL clocks ends
+       on a two-flop synchronizer or on held data that a synchronized request
+       or acknowledge qualifies. One ``core_clk`` period lets the held word
+       settle at least one destination cycle before its qualifier leaves the
+       synchronizer.
+   * - ``set_max_delay 9.98 -ignore_clock_latency`` from ``rst_n`` and
+       ``hresetn``, with ``set_false_path -hold``
+     - functional
+     - Both resets are asynchronous and reach only the reset synchronizers,
+       whose bypass the case analysis removes. The bound keeps their wires
+       short.
+   * - ``set_max_transition 0.5`` on the design
+     - all
+     - The memory views give their address and mask pins 0.04 ns, the last
+       point of flat setup and hold tables, which no kit cell meets. These pins
+       are held to 0.5 ns, the limit of the memories' other inputs, and are
+       listed for sign-off with that reason. The flow uses copies of the
+       memory views without the 0.04 ns limit.
+
+No multicycle path is used, and no false path lies inside one clock. Because
+the switch legs are held, the gating of each leg by its enable flop is never
+timed. The rate change must therefore be covered by the netlist simulation of
+rate switches, which checks the shortest ``fmt_clk`` pulse.
+
+``scan_en`` is held in every mode, so its buffer tree is built for slew and
+not timed against ``scan_clk``.
+
+Assumptions on the netlist
+--------------------------
+
+The constraints hold only if the netlist keeps these structures.
+
+- Each reset synchronizer's bypass is a multiplexer whose select is
+  ``scan_mode``. Synthesis must not merge it into other logic, or ``rst_n``
+  stays visible past ``scan_mode`` = 0 and reaches every register that the
+  reset clears.
+- Each scan chain leaves through a gate that ``scan_mode`` enables, so
+  ``scan_out`` is constant in the functional modes and needs no constraint
+  there.
+- The names of the switch cells in ``u_clocks`` stay as the specification
+  lists them.
+
+Crossings
+---------
+
+The sign-off configuration declares the four PLL clocks related and lists each
+asynchronous crossing with its scheme. The reset entries apply to the
+functional modes. In ``shift`` a single clock reaches every register and the
+resets come from the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scheme
+     - From
+     - To
+   * - reset
+     - ``rst_n``
+     - ``u_clocks.u_rst_bc_sync``, ``u_rst_core_sync``, ``u_rst_fmt_sync``
+   * - reset
+     - ``hresetn``
+     - ``u_clocks.u_rst_h_sync``
+   * - reset
+     - ``u_clocks.u_rst_h_sync``
+     - ``u_config.u_hrst_sync``
+   * - reset
+     - ``u_clocks.u_rst_core_sync``
+     - ``u_ahb.u_core_rst_sync``
+   * - synchronizer
+     - ``u_ahb.hs_req``
+     - ``u_config.u_req_sync``
+   * - synchronizer
+     - ``u_config.hs_ack``
+     - ``u_ahb.u_ack_sync``
+   * - qualified
+     - ``u_ahb.hs_addr``, ``hs_write``, ``hs_wdata``
+     - core registers, after ``u_req_sync``
+   * - qualified
+     - ``u_config.hs_rdata``, ``hs_err``
+     - ``hclk`` registers, after ``u_ack_sync``

@@ -1,0 +1,160 @@
+Kingaroy-TPP design review
+==========================
+
+The plan was reviewed twice against the requirements before design work, by
+working concrete cases through it. Each finding below has its failing case,
+its severity, the fix that went into the plan or the design, and the test or
+run that covers it. Runs of the testbench are named by their ``+test=`` value
+(Kingaroy-TPP verification, Runs).
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With position 63, pair B0 is read on averages port 1 in slot 2 and
+       written on port 0 in slot 4, where AHB access was planned, so either
+       the update or the access is lost.
+     - serious
+     - Averages port 0 is free only in slot 1, which carries AHB reads and
+       writes and the refresh read, AHB first. AHB writes to the averages get
+       ERROR while updates are enabled.
+     - bench run ``ahb_slots``
+   * - R2
+     - The refresh read on port 1 in slot 4 met the B0 write of the same word
+       at {band, 63, 0}, and froze an undefined word into the pedestals.
+     - serious
+     - The refresh reads averages port 0 in slot 1 and writes pedestals
+       port 0 in slot 4. Only the forwarded update read meets a write to its
+       word.
+     - bench run ``ahb_slots`` (refresh pass across the saturated word)
+   * - R3
+     - A direct core-to-fmt path at 10.24 Gb/s leaves -0.12 ns before any wire.
+     - serious
+     - The frame goes to a ``bc_clk`` hand-over register (4.99 ns pair), which
+       the output stage reads (12.475 ns). Latency is 9 crossings.
+     - placed timing of the hand-over in both modes; skew at the capture and
+       hand-over registers after the clock tree
+   * - R4
+     - Stock trees and a second mux behind the switch give 5.9 to 6.3 ns of
+       insertion against 4.5 ns.
+     - serious
+     - One 4.0 ns target for every tree, hand-placed spines, one gate level,
+       no mux after the switch.
+     - insertion-delay report after the clock tree, in each mode
+   * - R5
+     - A reset of one side of the AHB-to-core handshake clears held address
+       and data while the other side still acts on them.
+     - serious
+     - Held registers have no reset; each side's handshake flops are reset by
+       their own reset or a synchronized copy of the other's; a request whose
+       sender is in reset is dropped; on ``rst_n`` the request is withdrawn
+       before ERROR.
+     - bench run ``reset_ahb``
+   * - R6
+     - During a rate switch ``fmt_clk`` stops for 2.5 crossings while
+       ``ser_valid`` stays high on a frozen word.
+     - moderate
+     - A rate change is a sequence: invalid words, then the select, then
+       ``ser_valid`` with the first aligned word, within four crossings.
+     - bench run ``rate_switch``; netlist simulation of the switch
+   * - R7
+     - The rate select from a 4 ns core tree to root flops has 1.25 ns, and a
+       false path risks a runt pulse.
+     - moderate
+     - The select passes a ``bc_clk`` register; every step is timed between
+       related clocks; one falling-edge enable flop per leg.
+     - placed timing of the select path in both modes
+   * - R8
+     - After ``rst_n`` the lanes update averages from cleared capture
+       registers and an unlocked slot counter.
+     - moderate
+     - Updates and ``ser_valid`` wait for the running state.
+     - bench run ``reset_tables``
+   * - R9
+     - An asynchronously cleared address flop changes inside the macro's
+       setup window and writes a mixed address.
+     - moderate
+     - Registers that drive SRAM pins are reset synchronously.
+     - bench run ``reset_tables``
+   * - R10
+     - An asynchronous reset of an active switch enable cuts an ``fmt_clk``
+       pulse to 1.5 ns.
+     - moderate
+     - The enables take the reset on their own falling edges.
+     - bench runs ``reset_tables`` and ``rate_switch``; netlist simulation
+   * - R11
+     - 93 to 137 tracks a lane cross the north row where a 40 um channel has
+       about 90.
+     - moderate
+     - 60 um channels in the north row, port 0 buses in the outer bands, band
+       bits on the bottom-edge address pins.
+     - congestion map of the north channels at global placement
+   * - R12
+     - In shift the ``hclk`` tree has 1 to 2 ns of insertion against 4 ns, and
+       the fmt tree skipped the switch.
+     - moderate
+     - One insertion target for every tree, the ``hclk`` tree padded, and
+       ``scan_clk`` passes the switch.
+     - skew report in shift at both corners
+   * - R13
+     - 56% utilization gives a strip shorter than the macro rows need.
+     - moderate
+     - Utilization is counted outside macros and halos; if the rows do not
+       fit the 56% strip, the smallest 4:1 strip that holds them is used and
+       the miss is listed.
+     - floorplan check script
+   * - R14
+     - 24 ETs of 8 bits and six 10-bit sums need 252 bits against 224.
+     - moderate
+     - 7-bit ETs, 9-bit sums, a bunch-0 marker and a parity bit.
+     - bench run ``saturation``
+   * - R15
+     - The macro's 0.53 ns typical read is about 1.06 ns at ss, not 0.58 ns.
+     - minor
+     - The half-cycle read is planned with twice the typical delay; figures
+       resting on the view are estimates.
+     - slack of the half-cycle read in the run records
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``rst_n`` falls in the cycle between an update read and its write. An
+       asynchronous reset clears the read and filter registers at once while
+       a synchronously reset write enable stays active, so the macro stores an
+       average computed from zeros, and a reset near the edge can make the
+       address flops metastable. The fmt switch enables are exposed the same
+       way.
+     - serious
+     - Every register of the ``bc_clk``, ``core_clk`` and ``fmt_clk`` domains
+       takes ``rst_n`` through a two-flop synchronizer as a synchronous reset,
+       so assertion is synchronous too and the pipeline keeps its values until
+       the reset acts on all of it at one edge.
+     - bench run ``reset_tables``
+   * - S2
+     - A slot counter locked to the first rise of the ``bc_clk`` toggle is two
+       slots off when the toggle first rises at the non-coincident edge, and
+       every second crossing is lost.
+     - serious
+     - The lock is by run length: two equal samples follow the coincident
+       edge and three the other, so the change after a run of two starts
+       slot 3, whatever the release phase.
+     - bench run ``reset_phase``
