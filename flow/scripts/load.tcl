@@ -1,0 +1,41 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+read_liberty $::env(SLOW_LIB)
+foreach lib $::env(SRAM_LIBS) {
+  read_liberty $lib
+}
+
+if {[info exists ::env(STAGE_INPUT)] && [string match *.odb $::env(STAGE_INPUT)]} {
+  read_db $::env(STAGE_INPUT)
+} else {
+  read_verilog $::env(SYNTH_NETLIST)
+  link_design $::env(DESIGN)
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc save_stage {} {
+  set dir $::env(STAGE_DIR)
+  write_db $dir/$::env(DESIGN).odb
+  write_def $dir/$::env(DESIGN).def
+}
+
+proc load_timing {mode} {
+  set ::env(SIGNOFF_MODE) $mode
+  set ::SIGNOFF_MODE $mode
+  read_sdc $::env(SDC)
+  set_wire_rc -signal -layers {met2 met3}
+  set_wire_rc -clock -layers {met4 met5}
+}
