@@ -29,7 +29,13 @@ module tpp_reset_sync #(
     end
   end
 
-  // pins control the reset in scan mode
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  // pins control the reset in scan mode; a kit cell keeps the bypass a
+  // separate multiplexer, so that case analysis on scan_mode cuts the pin
+  sky130_fd_sc_hd__mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_in_n),
+    .S  (scan_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
