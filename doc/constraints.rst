@@ -23,13 +23,13 @@ Modes
      - ``fmt_clk``
    * - ``func10g``
      - ``bc_clk``, ``core_clk``, ``bc2x_clk``, ``fmt_clk``, ``hclk``
-     - ``scan_mode`` = 0, ``scan_en`` = 0, ``u_fmt_bc2x_and/B`` = 1,
-       ``u_fmt_bc_and/B`` = 0
+     - ``scan_mode`` = 0, ``scan_en`` = 0, ``scan_in`` = 0,
+       ``u_fmt_bc2x_and/B`` = 1, ``u_fmt_bc_and/B`` = 0
      - 12.475 ns, master ``bc2x_clk``
    * - ``func5g``
      - ``bc_clk``, ``core_clk``, ``bc2x_clk``, ``fmt_clk``, ``hclk``
-     - ``scan_mode`` = 0, ``scan_en`` = 0, ``u_fmt_bc2x_and/B`` = 0,
-       ``u_fmt_bc_and/B`` = 1
+     - ``scan_mode`` = 0, ``scan_en`` = 0, ``scan_in`` = 0,
+       ``u_fmt_bc2x_and/B`` = 0, ``u_fmt_bc_and/B`` = 1
      - 24.950 ns, master ``bc_clk``
    * - ``shift``
      - ``scan_clk``
@@ -151,6 +151,11 @@ Exceptions and case analysis
      - The test multiplexers pass the functional clocks, the reset
        synchronizers are in use, the clock gates follow their enables and the
        scan flops take their functional data.
+   * - ``scan_in`` = 0
+     - functional
+     - The scan flops ignore their scan input while ``scan_en`` is low, but
+       their setup checks on it do not depend on the enable. Holding the port
+       removes those checks at the chain heads.
    * - switch leg gates held
      - functional
      - The live leg's enable is held at 1 and the other at 0, so ``fmt_clk``
