@@ -248,7 +248,9 @@ class Netlist:
                 return True
             for inst, pin in self.loads(current):
                 master = self.master(inst)
-                if (BUFFER_CELL.search(master) or INVERTER_CELL.search(master)) and pin == "A":
+                # the exit gate that scan_mode opens passes its A input on
+                exit_gate = inst.startswith("scan_out_gate_") and "__and2_" in master
+                if (BUFFER_CELL.search(master) or INVERTER_CELL.search(master) or exit_gate) and pin == "A":
                     out = "Y" if INVERTER_CELL.search(master) else "X"
                     following = self.net_of.get((inst, out))
                     if following:

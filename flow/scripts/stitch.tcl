@@ -223,7 +223,17 @@ foreach entry [lsort -command {apply {{a b} {
   if {$old ne "NULL"} {
     release_driver $old
   }
-  $out_port connect $previous
+  # the chain leaves through a gate held off by scan_mode, so that the
+  # functional modes see a constant scan output instead of an untimed path
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__and2_1] "scan_out_gate_$index"]
+  set pin_box [$out_port getBBox]
+  $gate setLocation [$pin_box xMin] [$pin_box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [port_net scan_mode]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm X] connect $gated
+  $out_port connect $gated
   puts $file "chain $index domain $domain length [llength $chain] first [plain_name [lindex $chain 0]] last [plain_name [lindex $chain end]]"
   incr index
 }
