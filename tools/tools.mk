@@ -6,3 +6,11 @@ synth_run = $(SYNTH) tools/synth.tcl > $(1) 2>&1
 
 # pnr_run(script, log)
 pnr_run = $(PNR) $(1) > $(2) 2>&1
+
+# estimates after the clock tree follow the extraction rules
+ESTIMATE_HOOK = tools/estimates.tcl
+
+# the tree builder's own options: the slew aim at the registers, and no copies
+# of the clock gates, which the clock-tree stage has already placed by region
+CTS_TOOL_ARGS = -max_slew $(CTS_MAX_SLEW) -no_gate_clones
+export CTS_TOOL_ARGS
