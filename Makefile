@@ -20,9 +20,16 @@ export PIN_HOR_LAYER PIN_VER_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export POWER_NET GROUND_NET RAIL_WIDTH MET4_STRAP_WIDTH MET4_STRAP_PITCH MET4_STRAP_OFFSET
 export MET5_STRAP_WIDTH MET5_STRAP_PITCH MET5_STRAP_OFFSET TAP_CELL TAP_DISTANCE
 export SCAN_CHAINS PLACE_DENSITY MAX_FANOUT
+export FAST_LIB CTS_TARGET CTS_SPINE_PITCH CTS_SPINE_SPREAD CTS_SPINE_CELL CTS_TAP_CELL CTS_ROOT_BUFFER CTS_BUFFERS
+export CTS_GATE_CELL CTS_MAX_SLEW CTS_PAD_CELLS CTS_PAD_ROUNDS CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
+export REPAIR_DONT_USE SETUP_MARGIN HOLD_MARGIN
+export CLOCK_MIN_ROUTING_LAYER CLOCK_MAX_ROUTING_LAYER GLOBAL_ROUTE_ADJUSTMENTS DIODE_CELL DETAIL_ROUTE_ITERATIONS
+export FILL_CELLS PHYSICAL_CELLS EXTRACTION_RULES
 
 .PHONY: all synth floorplan taps pdn scan_swap global_place stitch place report picture \
-        check_floorplan check_floorplan_bad early times clean FORCE
+        check_floorplan check_floorplan_bad early times clean FORCE \
+        cts cts_repair shift_repair global_route detail_route fill final gds route clocks clocks_cts clocks_bad \
+        timing routed_picture signoff_slack
 
 all: report picture check_floorplan
 
@@ -61,7 +68,8 @@ $(SYNTH_NETLIST): $(FLOW)/synth/inputs.md5
 	$(call timed,SYNTH_DIR=$(FLOW)/synth SYNTH_SDC=$(SDC) RTL_FILES="$(RTL_FILES)" $(call synth_run,$(FLOW)/synth/synth.log),synth)
 	@cat $(FLOW)/synth/unit_cells.rpt
 
-# layout stages: name, input database, settings that the stage reads
+# layout stages: name, input database, settings that the stage reads, other
+# inputs, environment of the run
 define layout_stage
 $(1): $(FLOW)/$(1)/$(DESIGN).odb
 
@@ -69,7 +77,7 @@ $(FLOW)/$(1)/inputs.md5: $(2) FORCE
 	$$(call stamp,$(2) $(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SCRIPTS)/load.tcl $(4) $(SRAM_LIBS) $(SRAM_LEFS),$(3))
 
 $(FLOW)/$(1)/$(DESIGN).odb: $(FLOW)/$(1)/inputs.md5
-	$$(call timed,STAGE_DIR=$(FLOW)/$(1) STAGE_INPUT=$(2) $$(call pnr_run,$(FLOW_SCRIPTS)/$(1).tcl,$(FLOW)/$(1)/$(1).log),$(1))
+	$$(call timed,STAGE_DIR=$(FLOW)/$(1) STAGE_INPUT=$(2) $(5) $$(call pnr_run,$(FLOW_SCRIPTS)/$(1).tcl,$(FLOW)/$(1)/$(1).log),$(1))
 endef
 
 FLOORPLAN_SETTINGS = $(LANES) $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) \
@@ -86,6 +94,102 @@ $(eval $(call layout_stage,scan_swap,$(FLOW)/pdn/$(DESIGN).odb,))
 $(eval $(call layout_stage,global_place,$(FLOW)/scan_swap/$(DESIGN).odb,$(PLACE_SETTINGS),$(SDC_FILES)))
 $(eval $(call layout_stage,stitch,$(FLOW)/global_place/$(DESIGN).odb,$(SCAN_CHAINS)))
 $(eval $(call layout_stage,place,$(FLOW)/stitch/$(DESIGN).odb,$(PLACE_SETTINGS),$(SDC_FILES)))
+
+# clock trees, repair at both corners, routing, fill and the final files
+CTS_SETTINGS = $(CTS_TARGET) $(CTS_SPINE_PITCH) $(CTS_SPINE_SPREAD) $(CTS_SPINE_CELL) $(CTS_TAP_CELL) \
+  $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_GATE_CELL) $(CTS_MAX_SLEW) $(CTS_TOOL_ARGS) $(CTS_PAD_CELLS) $(CTS_PAD_ROUNDS) $(REPAIR_DONT_USE)
+REPAIR_SETTINGS = $(SETUP_MARGIN) $(HOLD_MARGIN) $(REPAIR_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+ROUTE_SETTINGS = $(REPAIR_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(CLOCK_MAX_ROUTING_LAYER) \
+  $(GLOBAL_ROUTE_ADJUSTMENTS) $(DIODE_CELL) $(DETAIL_ROUTE_ITERATIONS)
+BOTH_CORNERS = CORNERS="slow fast" ESTIMATE_HOOK=$(ESTIMATE_HOOK)
+
+$(eval $(call layout_stage,cts,$(FLOW)/place/$(DESIGN).odb,$(CTS_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(ESTIMATE_HOOK),ESTIMATE_HOOK=$(ESTIMATE_HOOK)))
+$(eval $(call layout_stage,cts_repair,$(FLOW)/cts/$(DESIGN).odb,$(REPAIR_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK),$(BOTH_CORNERS)))
+$(eval $(call layout_stage,shift_repair,$(FLOW)/cts_repair/$(DESIGN).odb,$(REPAIR_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK),$(BOTH_CORNERS)))
+$(eval $(call layout_stage,global_route,$(FLOW)/shift_repair/$(DESIGN).odb,$(ROUTE_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK),$(BOTH_CORNERS)))
+$(eval $(call layout_stage,detail_route,$(FLOW)/global_route/$(DESIGN).odb,$(ROUTE_SETTINGS)))
+$(eval $(call layout_stage,fill,$(FLOW)/detail_route/$(DESIGN).odb,$(FILL_CELLS)))
+$(eval $(call layout_stage,final,$(FLOW)/fill/$(DESIGN).odb,$(PHYSICAL_CELLS) $(EXTRACTION_RULES) $(ROUTE_SETTINGS)))
+
+# the router's congestion and results, from its log
+route: $(FLOW)/detail_route/$(DESIGN).odb
+	@sed -n '/Final congestion report/,/Routed nets/p' $(FLOW)/global_route/global_route.log > $(FLOW)/global_route/congestion_summary.rpt
+	@grep -q 'Total' $(FLOW)/global_route/congestion_summary.rpt || { echo "error: no congestion table in the global route log"; exit 1; }
+	@sed -n '/Total wire length =/,/^ *[0-9]* *$$/p' $(FLOW)/detail_route/detail_route.log >> $(FLOW)/global_route/congestion_summary.rpt
+	@echo "router_markers $$(grep -c 'violation type' $(FLOW)/detail_route/drc.rpt)" >> $(FLOW)/global_route/congestion_summary.rpt
+	@echo "antenna_violations $$(awk '/Found [0-9]+ net violations/ {print $$4}' $(FLOW)/detail_route/detail_route.log)" \
+	  >> $(FLOW)/global_route/congestion_summary.rpt
+	@cat $(FLOW)/global_route/congestion_summary.rpt
+
+# GDS from the final DEF, with the layouts of the kit's cells and the memories
+SRAM_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+gds: $(FLOW)/final/$(DESIGN).gds
+
+$(FLOW)/final/$(DESIGN).gds: $(FLOW)/final/$(DESIGN).odb $(FLOW_SCRIPTS)/gds.py
+	$(call timed,klayout -zz -r $(FLOW_SCRIPTS)/gds.py -rd source=$(FLOW)/final/$(DESIGN).def -rd target=$@ \
+	  -rd layer_map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)" -rd gds="$(SC_GDS) $(SRAM_GDS)" \
+	  -rd top=$(DESIGN) > $(FLOW)/final/gds.log 2>&1,gds)
+	@tail -1 $(FLOW)/final/gds.log
+
+# clock reports in every mode at both corners: after the tree on placed wires,
+# and on the final layout with extracted wires
+CLOCK_MODES = func10g func5g shift
+CLOCK_CORNERS = slow fast
+CLOCK_CASES = $(foreach m,$(CLOCK_MODES),$(foreach c,$(CLOCK_CORNERS),$(m)_$(c)))
+clocks: $(foreach c,$(CLOCK_CASES),$(FLOW)/clocks/$(c).rpt)
+clocks_cts: $(foreach c,$(CLOCK_CASES),$(FLOW)/clocks_cts/$(c).rpt)
+
+define clock_report
+	@mkdir -p $(@D)
+	CLOCK_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CLOCK_REPORT=$@.new STAGE_INPUT=$(1) \
+	  CLOCK_SPEF=$(2) ESTIMATE_HOOK=$(ESTIMATE_HOOK) $(call pnr_run,scripts/clock_report.tcl,$(@D)/$*.log) || { tail -3 $(@D)/$*.log; exit 1; }
+	@mv $@.new $@
+	@sed -n '4,/^$$/p' $@
+endef
+
+$(FLOW)/clocks/%.rpt: $(FLOW)/final/$(DESIGN).odb scripts/clock_report.tcl $(SDC_FILES)
+	$(call clock_report,$(FLOW)/final/$(DESIGN).odb,$(FLOW)/final/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef)
+
+$(FLOW)/clocks_cts/%.rpt: $(FLOW)/cts_repair/$(DESIGN).odb scripts/clock_report.tcl $(SDC_FILES)
+	$(call clock_report,$(FLOW)/cts_repair/$(DESIGN).odb,)
+
+# the report fails on a limit made tighter than the tree can meet
+clocks_bad: $(FLOW)/cts_repair/$(DESIGN).odb
+	@mkdir -p $(FLOW)/clocks_bad
+	@if ESTIMATE_HOOK=$(ESTIMATE_HOOK) CLOCK_MODE=func10g CORNER=slow CLOCK_SKEW_LIMIT=0.05 CLOCK_REPORT=$(FLOW)/clocks_bad/skew.rpt \
+	  STAGE_INPUT=$< $(call pnr_run,scripts/clock_report.tcl,$(FLOW)/clocks_bad/skew.log); then \
+	  echo "error: the clock report passed a skew limit of 0.05 ns"; exit 1; fi
+	@if ESTIMATE_HOOK=$(ESTIMATE_HOOK) CLOCK_MODE=shift CORNER=fast CLOCK_INSERTION_LIMIT=1.0 CLOCK_REPORT=$(FLOW)/clocks_bad/insertion.rpt \
+	  STAGE_INPUT=$< $(call pnr_run,scripts/clock_report.tcl,$(FLOW)/clocks_bad/insertion.log); then \
+	  echo "error: the clock report passed an insertion limit of 1.0 ns"; exit 1; fi
+	@if CLOCK_MODE=func10g CORNER=slow CLOCK_SPEF=$(FLOW)/clocks_bad/missing.spef CLOCK_REPORT=$(FLOW)/clocks_bad/spef.rpt \
+	  STAGE_INPUT=$< $(call pnr_run,scripts/clock_report.tcl,$(FLOW)/clocks_bad/spef.log); then \
+	  echo "error: the clock report passed without its parasitics"; exit 1; fi
+	@grep -h 'FAIL' $(FLOW)/clocks_bad/skew.rpt $(FLOW)/clocks_bad/insertion.rpt
+	@tail -1 $(FLOW)/clocks_bad/spef.log
+	@echo "clock report fails on a tight skew limit, a tight insertion limit and missing parasitics"
+
+# timing of the final layout in every mode at both corners, on extracted wires
+timing: $(foreach c,$(CLOCK_CASES),$(FLOW)/timing/$(c).rpt)
+
+$(FLOW)/timing/%.rpt: $(FLOW)/final/$(DESIGN).odb $(FLOW_SCRIPTS)/timing.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	TIMING_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) TIMING_REPORT=$@.new STAGE_INPUT=$< \
+	  TIMING_SPEF=$(FLOW)/final/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef \
+	  $(call pnr_run,$(FLOW_SCRIPTS)/timing.tcl,$(@D)/$*.log) || { tail -3 $(@D)/$*.log; exit 1; }
+	@mv $@.new $@
+	@sed -n '1,/^$$/p' $@
+
+# the routed block, wires shown
+routed_picture: $(FLOW)/final/routed.png
+
+$(FLOW)/final/routed.png: $(FLOW)/final/$(DESIGN).odb $(FLOW_SCRIPTS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final/$(DESIGN).def PICTURE_FILE=$@ PICTURE_RESOLUTION=5 PICTURE_WIRES=1 \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW_SCRIPTS)/picture.tcl > $(FLOW)/final/picture.log 2>&1
+
+# slack, limits and clocks of the routed layout by the sign-off command
+signoff_slack: $(FLOW)/final/$(DESIGN).gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(FLOW)/so_slack
 
 # placed timing in each functional mode, and the global route once
 REPORT_MODES = func10g func5g
@@ -130,3 +234,4 @@ times:
 
 clean:
 	rm -rf $(FLOW)
+include tools/checks.mk

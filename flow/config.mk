@@ -61,3 +61,42 @@ SCAN_CHAINS = 16
 # placement
 PLACE_DENSITY = 0.40
 MAX_FANOUT = 20
+
+# clock trees
+FAST_LIB = $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CTS_TARGET = 4.0
+CTS_SPINE_PITCH = 1000
+CTS_SPINE_SPREAD = 20
+CTS_SPINE_CELL = sky130_fd_sc_hd__clkbuf_16
+CTS_TAP_CELL = sky130_fd_sc_hd__clkbuf_16
+CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+# slew at the registers at the slow corner, for about 0.14 ns at the typical one
+CTS_MAX_SLEW = 0.22
+# pad cells with their delay in place at the slow corner, largest first
+CTS_PAD_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 0.90 sky130_fd_sc_hd__clkdlybuf4s15_1 0.36 sky130_fd_sc_hd__clkbuf_1 0.19
+CTS_PAD_ROUNDS = 16
+CLOCK_INSERTION_LIMIT = 4.5
+CLOCK_SKEW_LIMIT = 0.6
+
+# repair after the tree; the probe buffer's metal lies on the rails, so the
+# router shorts it
+REPAIR_DONT_USE = $(DONT_USE) sky130_fd_sc_hd__probec_*
+SETUP_MARGIN = 0.05
+HOLD_MARGIN = 0.1
+
+# routing
+CLOCK_MIN_ROUTING_LAYER = met3
+CLOCK_MAX_ROUTING_LAYER = met4
+GLOBAL_ROUTE_ADJUSTMENTS =
+DIODE_CELL = sky130_fd_sc_hd__diode_2
+DETAIL_ROUTE_ITERATIONS = 64
+
+# fill and final files
+FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+PHYSICAL_CELLS = $(FILL_CELLS) $(TAP_CELL)
+EXTRACTION_RULES = slow $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+                   fast $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+SC_GDS = $(SC_DIR)/gds/sky130_fd_sc_hd.gds
+LAYER_MAP = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map

@@ -3,9 +3,25 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(SRAM_LEFS) {
   read_lef $lef
 }
-read_liberty $::env(SLOW_LIB)
-foreach lib $::env(SRAM_LIBS) {
-  read_liberty $lib
+
+# one corner by default, the slow one; CORNER picks another, CORNERS loads several
+if {[info exists ::env(CORNERS)]} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    read_liberty -corner $corner $::env([string toupper $corner]_LIB)
+    foreach lib $::env(SRAM_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  set corner slow
+  if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+  }
+  read_liberty $::env([string toupper $corner]_LIB)
+  foreach lib $::env(SRAM_LIBS) {
+    read_liberty $lib
+  }
 }
 
 if {[info exists ::env(STAGE_INPUT)] && [string match *.odb $::env(STAGE_INPUT)]} {
@@ -38,4 +54,8 @@ proc load_timing {mode} {
   read_sdc $::env(SDC)
   set_wire_rc -signal -layers {met2 met3}
   set_wire_rc -clock -layers {met4 met5}
+  # from the clock tree on, estimates follow the extraction rules
+  if {[info exists ::env(ESTIMATE_HOOK)]} {
+    source $::env(ESTIMATE_HOOK)
+  }
 }

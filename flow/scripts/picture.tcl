@@ -5,9 +5,14 @@ foreach lef $::env(SRAM_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and pins over the bare rows; the grid would hide them
+# cells and pins over the bare rows; the grid would hide them. With
+# PICTURE_WIRES the signal layers stay, for a routed block
 set options {}
-foreach layer {li1 met1 met2 met3 met4 met5 mcon via via2 via3 via4} {
+set hidden {li1 met1 met2 met3 met4 met5 mcon via via2 via3 via4}
+if {[info exists ::env(PICTURE_WIRES)] && $::env(PICTURE_WIRES)} {
+  set hidden {met5 via4}
+}
+foreach layer $hidden {
   lappend options [list Layers/$layer false]
 }
 lappend options {Nets/Power false} {Nets/Ground false}

@@ -1,0 +1,530 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+load_timing func10g
+
+set_dont_use $::env(REPAIR_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+set db [ord::get_db]
+set target $::env(CTS_TARGET)
+set spine_cell $::env(CTS_SPINE_CELL)
+set tap_cell $::env(CTS_TAP_CELL)
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc region_of {inst} {
+  set region [expr {round(([lindex [center $inst] 0] - $::west) / $::pitch)}]
+  return [expr {max(0, min($::spine_count - 1, $region))}]
+}
+
+# the bands between and beside the macro rows, which each get their own taps
+proc band_of {inst} {
+  set y [lindex [center $inst] 1]
+  if {$y < $::south_top} {
+    return south
+  } elseif {$y > $::north_bottom} {
+    return north
+  }
+  return middle
+}
+
+proc instance {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "cts: instance $name not found"
+  }
+  return $inst
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "cts: [plain_name $inst] drives no net"
+}
+
+# a new cell between a driver net and a new net, placed near x y
+proc add_cell {name master input x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "cts: cannot create $name"
+  }
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm X] connect $output
+  return $inst
+}
+
+proc move_loads {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# middle band between the macro rows, where the spines run
+set south_top 0
+set north_bottom 1e9
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[regexp {u_avg_ram} [$inst getName]]} {
+    set south_top [expr {max($south_top, [microns [$box yMax]])}]
+  } elseif {[regexp {u_ped_ram} [$inst getName]]} {
+    set north_bottom [expr {min($north_bottom, [microns [$box yMin]])}]
+  }
+}
+set middle [expr {($south_top + $north_bottom) / 2.0}]
+set spread $::env(CTS_SPINE_SPREAD)
+array set spine_y [list core [expr {$middle + $spread}] bc $middle fmt [expr {$middle - $spread}]]
+
+# test multiplexers and the fmt switch at the west end, next to the clock pins
+set west [lindex [center [instance u_clocks.u_core_tmux]] 0]
+
+# spine buffers from the west end to half a pitch short of the east core edge
+set core_right [microns [[$block getCoreArea] xMax]]
+set spine_count [expr {max(1, round(($core_right - $west) / $::env(CTS_SPINE_PITCH)))}]
+set pitch [expr {($core_right - $west) / ($spine_count - 0.5)}]
+set switch_y [lindex [center [instance u_clocks.u_bc_tmux]] 1]
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "cts: [pin_name $iterm] has no driver"
+}
+
+proc pin_name {iterm} {
+  return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
+}
+
+# the switch enables are the flops in front of the hold gates
+set enable_bc [driver_of [[instance u_clocks.u_fmt_bc_hold] findITerm A]]
+set enable_bc2x [driver_of [[instance u_clocks.u_fmt_bc2x_hold] findITerm B]]
+set switch [list [instance u_clocks.u_fmt_bc_hold] [instance u_clocks.u_fmt_bc2x_hold] $enable_bc $enable_bc2x \
+  [instance u_clocks.u_fmt_bc_and] [instance u_clocks.u_fmt_bc2x_and] [instance u_clocks.u_fmt_or]]
+# with the cells between the enables and their leg, which invert for the falling edge
+foreach enable [list $enable_bc $enable_bc2x] {
+  set iterm [$enable findITerm CLK]
+  set driver [driver_of $iterm]
+  while {[regexp {__(clk)?(inv|buf)_} [[$driver getMaster] getName]]} {
+    lappend switch $driver
+    set iterm [$driver findITerm A]
+    set driver [driver_of $iterm]
+  }
+}
+set offset 0
+foreach inst $switch {
+  $inst setLocation [dbu [expr {$west + 10 + $offset}]] [dbu [expr {$switch_y + 6}]]
+  $inst setPlacementStatus PLACED
+  set offset [expr {$offset + 6}]
+}
+
+# clock gates
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set roots(core) [output_net [instance u_clocks.u_core_tmux]]
+set roots(bc) [output_net [instance u_clocks.u_bc_tmux]]
+set roots(fmt) [output_net [instance u_clocks.u_fmt_or]]
+set roots(hclk) [output_net [instance u_clocks.u_hclk_tmux]]
+
+# gates whose registers lie in several regions get a copy in each
+set gate_copies 0
+foreach gate $gates {
+  set gated [output_net $gate]
+  array unset group
+  foreach iterm [loads_of $gated] {
+    lappend group([region_of [$iterm getInst]]) $iterm
+  }
+  set keep ""
+  foreach region [array names group] {
+    if {$keep eq "" || [llength $group($region)] > [llength $group($keep)]} {
+      set keep $region
+    }
+  }
+  foreach region [lsort -integer [array names group]] {
+    set x 0.0
+    set y 0.0
+    foreach iterm $group($region) {
+      lassign [center [$iterm getInst]] sink_x sink_y
+      set x [expr {$x + $sink_x / [llength $group($region)]}]
+      set y [expr {$y + $sink_y / [llength $group($region)]}]
+    }
+    if {$region == $keep} {
+      $gate setLocation [dbu $x] [dbu $y]
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_r$region"]
+    foreach pin {GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_r$region"]
+    [$copy findITerm GCLK] connect $net
+    move_loads $group($region) $net
+    $copy setLocation [dbu $x] [dbu $y]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] && [lsearch -exact $gates $inst] < 0} {
+    lappend gates $inst
+  }
+}
+global_connect
+
+# spines: the first buffer beside the multiplexer or switch, then one every
+# pitch to the east, each feeding the next and its region's register and gate taps
+set tap_nets {}
+set pad_points {}
+set spine_nets {}
+set fixed {}
+foreach clock {core bc fmt} {
+  set root $roots($clock)
+  array unset registers
+  array unset region_gates
+  foreach iterm [loads_of $root] {
+    set inst [$iterm getInst]
+    # the switch enables and legs stay on the multiplexer outputs
+    if {[lsearch -exact $switch $inst] >= 0} {
+      continue
+    }
+    set region [region_of $inst]
+    if {[lsearch -exact $gates $inst] >= 0} {
+      lappend region_gates($region) $iterm
+    } else {
+      lappend registers($region,[band_of $inst]) $iterm
+    }
+  }
+  # copied gates hang on the original's clock
+  foreach gate $gates {
+    set clock_iterm [$gate findITerm CLK]
+    if {[$clock_iterm getNet] eq "NULL"} {
+      set original [$block findInst [regsub {_r\d+$} [$gate getName] {}]]
+      if {[[[$original findITerm CLK] getNet] getName] eq [$root getName]} {
+        lappend region_gates([region_of $gate]) $clock_iterm
+      }
+    }
+  }
+  set regions [array names region_gates]
+  foreach key [array names registers] {
+    lappend regions [lindex [split $key ,] 0]
+  }
+  set last [lindex [lsort -integer $regions] end]
+
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [center [$iterm getInst]] root_x root_y
+    }
+  }
+  # the first buffer drives the west region and the first pitch; further
+  # east each region's taps hang on the trunk where it arrives, beside the
+  # buffer that carries it on
+  lappend spine_nets [$root getName]
+  set buffer [add_cell clock_${clock}_spine0 $spine_cell $root [expr {$root_x + 8}] $root_y]
+  lappend fixed $buffer
+  set trunk [output_net $buffer]
+  for {set region 0} {$region <= $last} {incr region} {
+    lappend spine_nets [$trunk getName]
+    set x [expr {max($west + 30, $west + $region * $pitch)}]
+    set next $trunk
+    if {$region > 0 && $region < $last} {
+      set buffer [add_cell clock_${clock}_spine$region $spine_cell $trunk $x $spine_y($clock)]
+      lappend fixed $buffer
+      set next [output_net $buffer]
+    }
+    foreach band {south middle north} offset {-6 -3 0} {
+      if {![info exists registers($region,$band)]} {
+        continue
+      }
+      set tap [add_cell clock_${clock}_tap${region}_$band $tap_cell $trunk [expr {$x + 12}] [expr {$spine_y($clock) + 3 * $offset}]]
+      move_loads $registers($region,$band) [output_net $tap]
+      lappend tap_nets [[output_net $tap] getName]
+      lappend pad_points [list $clock [$tap getName] [$tap findITerm A]]
+      lappend fixed $tap
+    }
+    if {[info exists region_gates($region)]} {
+      set tap [add_cell clock_${clock}_gates$region $tap_cell $trunk [expr {$x + 12}] [expr {$spine_y($clock) + 6}]]
+      # gates sit beside their tap, so that their own trees start at the spine
+      set count 0
+      foreach iterm $region_gates($region) {
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect [output_net $tap]
+        set gate [$iterm getInst]
+        $gate setLocation [dbu [expr {$x + 24 + 10 * ($count % 4)}]] [dbu [expr {$spine_y($clock) + 10 + 3 * ($count / 4)}]]
+        if {$::env(CTS_GATE_CELL) ne ""} {
+          $gate swapMaster [$db findMaster $::env(CTS_GATE_CELL)]
+        }
+        incr count
+      }
+      lappend tap_nets [[output_net $tap] getName]
+      lappend pad_points [list $clock [$tap getName] [$tap findITerm A]]
+      lappend fixed $tap
+    }
+    set trunk $next
+  }
+  set spine_nets [lsort -unique $spine_nets]
+}
+
+# hclk: one tree at the west end behind its own root buffer, which the pads
+# join beside the multiplexer
+set hclk_loads [loads_of $roots(hclk)]
+lassign [center [instance u_clocks.u_hclk_tmux]] x y
+set buffer [add_cell clock_hclk_root $tap_cell $roots(hclk) [expr {$x + 8}] $y]
+move_loads $hclk_loads [output_net $buffer]
+lappend tap_nets [[output_net $buffer] getName]
+lappend pad_points [list hclk [$buffer getName] [$buffer findITerm A]]
+lappend fixed $buffer
+
+set gated_nets {}
+foreach gate $gates {
+  lappend gated_nets [[output_net $gate] getName]
+  lappend pad_points [list gate [$gate getName] [$gate findITerm CLK]]
+}
+
+global_connect
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus FIRM
+}
+
+# wide rule on the spines
+create_ndr -name clock_spine -width *2 -spacing *2
+foreach net $spine_nets {
+  assign_ndr -ndr clock_spine -net $net
+}
+
+# the tree builder works only below the taps and the gates
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] \
+  -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -apply_ndr none {*}$::env(CTS_TOOL_ARGS)
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# clock pins below a net, through the tree's buffers
+proc pins_below {net} {
+  set found {}
+  set pending [loads_of $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending iterm]
+    set inst [$iterm getInst]
+    if {[regexp {__(clkbuf|clkdlybuf4s\d+)_} [[$inst getMaster] getName]]} {
+      lappend pending {*}[loads_of [output_net $inst]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc latest {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] arrival_max_rise])}]
+  }
+  return $worst
+}
+
+# registers below each pad point; a gate tap stands for the gates below it
+foreach point $pad_points {
+  lassign $point kind name iterm
+  set inst [$iterm getInst]
+  if {$kind eq "gate"} {
+    set below($name) [pins_below [output_net $inst]]
+  } elseif {[string match clock_*_gates* $name]} {
+    set gates_below($name) {}
+    foreach gate_iterm [pins_below [output_net $inst]] {
+      lappend gates_below($name) [[$gate_iterm getInst] getName]
+    }
+  } else {
+    set below($name) [pins_below [output_net $inst]]
+  }
+}
+
+proc need {name} {
+  if {[info exists ::gates_below($name)]} {
+    set need 1e9
+    foreach gate $::gates_below($name) {
+      set need [expr {min($need, [need $gate])}]
+    }
+    return $need
+  }
+  if {![info exists ::late($name)]} {
+    set ::late($name) [latest $::below($name)]
+  }
+  return [expr {$::target - $::late($name)}]
+}
+
+# pads: delay cells in front of each pad point until its registers reach the
+# target at the slow corner; a gate tap takes what all of its gates need, and
+# each gate then the rest. A pad that overshoots is taken out again.
+set pad_cells $::env(CTS_PAD_CELLS)
+set finest [lindex $pad_cells end]
+set pad_count 0
+
+proc add_pad {name iterm cell} {
+  lassign [center [$iterm getInst]] x y
+  set pad [add_cell "clock_pad$::pad_count" $cell [$iterm getNet] $x $y]
+  incr ::pad_count
+  $iterm disconnect
+  $iterm connect [output_net $pad]
+  lappend ::pads($name) $pad
+}
+
+proc remove_pad {name iterm} {
+  set pad [lindex $::pads($name) end]
+  set ::pads($name) [lrange $::pads($name) 0 end-1]
+  set input [[$pad findITerm A] getNet]
+  set output [output_net $pad]
+  $iterm disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output
+  $iterm connect $input
+}
+
+# where the spine and the trees cannot reach the target, the latest point
+# sets it, so that the trees stay balanced
+estimate_parasitics -placement
+set natural 0.0
+foreach point $pad_points {
+  lassign $point kind name iterm
+  if {[info exists gates_below($name)]} {
+    continue
+  }
+  if {$::target - [need $name] > $natural} {
+    set natural [expr {$::target - [need $name]}]
+    set latest_point $name
+  }
+}
+if {$natural > $target} {
+  puts [format "cts: registers below %s are clocked at %.3f ns, past the target of %.3f ns" \
+    [string map {\\ {}} $latest_point] $natural $target]
+  set target $natural
+}
+array unset late
+
+foreach stage {taps gates} {
+  for {set round 0} {$round < $::env(CTS_PAD_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+    array unset late
+    set changed 0
+    foreach point $pad_points {
+      lassign $point kind name iterm
+      if {($stage eq "gates") != ($kind eq "gate")} {
+        continue
+      }
+      if {![info exists pads($name)]} {
+        set pads($name) {}
+      }
+      set need [need $name]
+      # a cell that overshot is not tried again at the same point
+      if {$need < -0.6 * $finest && [llength $pads($name)] > 0} {
+        set largest($name) [expr {[lsearch -exact $pad_cells [[[lindex $pads($name) end] getMaster] getName]] + 2}]
+        remove_pad $name $iterm
+        incr changed
+        continue
+      }
+      if {![info exists largest($name)]} {
+        set largest($name) 0
+      }
+      foreach {cell delay} [lrange $pad_cells $largest($name) end] {
+        if {$need > $delay - 0.5 * $finest} {
+          add_pad $name $iterm $cell
+          incr changed
+          break
+        }
+      }
+    }
+    puts "cts: pads, $stage round $round, $changed changed"
+    if {$changed == 0} {
+      break
+    }
+  }
+}
+foreach name [array names pads] {
+  foreach pad $pads($name) {
+    set_dont_touch [get_cells [plain_name $pad]]
+  }
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+array unset late
+foreach inst $fixed {
+  set_dont_touch [get_cells [plain_name $inst]]
+}
+
+# later repairs leave every clock net as it is
+set pending [concat [lmap clock {core bc fmt hclk} {set roots($clock)}] [list [output_net [instance u_clocks.u_bc2x_tmux]]]]
+set clock_nets 0
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  $net setDoNotTouch 1
+  incr clock_nets
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[regexp {__(clkbuf|clkdlybuf4s\d+|sdlclkp)_} [[$inst getMaster] getName]]} {
+      lappend pending [output_net $inst]
+    }
+  }
+}
+
+# tree as built
+set file [open $::env(STAGE_DIR)/clock_tree.rpt w]
+puts $file [format "target_ns %.3f" $::env(CTS_TARGET)]
+puts $file [format "balanced_to_ns %.3f" $target]
+puts $file "gate_copies $gate_copies"
+puts $file "clock_nets $clock_nets"
+set total 0
+foreach name [array names pads] {
+  incr total [llength $pads($name)]
+}
+puts $file "pad_cells $total"
+foreach inst $fixed {
+  lassign [center $inst] x y
+  puts $file [format "cell %-24s %-28s %8.1f %8.1f" [plain_name $inst] [[$inst getMaster] getName] $x $y]
+}
+foreach point $pad_points {
+  lassign $point kind name iterm
+  if {[info exists gates_below($name)]} {
+    puts $file [format "point %-60s gates %4d pads %2d need_ns %7.3f" [string map {\\ {}} $name] [llength $gates_below($name)] [llength $pads($name)] [need $name]]
+  } else {
+    puts $file [format "point %-60s sinks %4d pads %2d need_ns %7.3f" [string map {\\ {}} $name] [llength $below($name)] [llength $pads($name)] [need $name]]
+  }
+}
+close $file
+
+report_cts -out_file $::env(STAGE_DIR)/cts.rpt
+save_stage

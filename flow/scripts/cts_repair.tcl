@@ -1,0 +1,28 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+# port delays now reference the tree
+set ::clock_tree_built 1
+load_timing func10g
+
+set_dont_use $::env(REPAIR_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set file [open $::env(STAGE_DIR)/slack.rpt w]
+foreach corner $::env(CORNERS) {
+  puts $file [format "%-6s setup_wns_ns %8.3f hold_wns_ns %8.3f" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+close $file
+report_design_area > $::env(STAGE_DIR)/area.rpt
+
+save_stage

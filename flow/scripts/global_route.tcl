@@ -1,0 +1,29 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+set ::clock_tree_built 1
+load_timing func10g
+
+set_dont_use $::env(REPAIR_DONT_USE)
+# spines and the upper levels of the trees on met3 and met4
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(CLOCK_MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+
+# diodes and bridges against antenna violations, with a margin below the ratios
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
+
+estimate_parasitics -global_routing
+set file [open $::env(STAGE_DIR)/slack.rpt w]
+foreach corner $::env(CORNERS) {
+  puts $file [format "%-6s setup_wns_ns %8.3f hold_wns_ns %8.3f" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+close $file
+
+save_stage

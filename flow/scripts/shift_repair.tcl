@@ -1,0 +1,33 @@
+source $::env(FLOW_SCRIPTS)/load.tcl
+
+# the functional modes hold the scan inputs and scan_en by case analysis, so
+# their nets and the shift paths are repaired in shift
+set ::clock_tree_built 1
+load_timing shift
+
+set_dont_use $::env(REPAIR_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# scan_en is held in every mode, so its buffer tree, which the clock gates'
+# copies have stretched, is repaired with the constant lifted for a moment
+unset_case_analysis [get_ports scan_en]
+repair_design
+load_timing shift
+estimate_parasitics -placement
+
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set file [open $::env(STAGE_DIR)/slack.rpt w]
+foreach corner $::env(CORNERS) {
+  puts $file [format "%-6s setup_wns_ns %8.3f hold_wns_ns %8.3f" $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+close $file
+
+save_stage
