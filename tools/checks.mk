@@ -24,13 +24,13 @@ SIM_TIMEOUT = 1200
 
 export CHECK_THREADS EQ_STAGES EQ_CLOCKS EQ_CONSTANTS EQ_REMOVED_PORTS EQ_BUDGET SIM_MACROS SIM_TIMEOUT PDK_ROOT
 
-.PHONY: checks checks_bad check_netlist check_equivalence check_scan check_reset \
-        check_equivalence_bad check_scan_bad check_reset_bad
+.PHONY: checks checks_bad check_netlist check_equivalence check_scan check_reset check_switch \
+        check_equivalence_bad check_scan_bad check_reset_bad check_switch_bad
 
-checks: check_equivalence check_scan check_reset
+checks: check_equivalence check_scan check_reset check_switch
 
 # each passes only where its check fails on a broken input
-checks_bad: check_equivalence_bad check_scan_bad check_reset_bad
+checks_bad: check_equivalence_bad check_scan_bad check_reset_bad check_switch_bad
 
 # netlist and scan chains from a layout database
 check_netlist: $(CHECKS)/$(CHECK_STAGE)/$(DESIGN).v
@@ -87,3 +87,28 @@ check_reset_bad: $(CHECK_NETLIST)
 	    $(CHECK_NETLIST) tests/checks/reset_tb.sv +rst_n_ns=20 +hresetn_ns=$(HRESETN_NS); then \
 	  echo "error: the reset check passed a reset shorter than one bc_clk period"; exit 1; fi
 	@grep -q 'reset left a control output' $(CHECKS)/bad/reset/sim.log
+
+# rate changes and resets under traffic, with behavioural memories so that
+# frames are defined
+SWITCH_MACROS = tb/tpp_sram_models.sv
+SWITCH_BAD = $(CHECKS)/bad/switch
+
+check_switch: $(CHECK_NETLIST)
+	SIM_MACROS=$(SWITCH_MACROS) bash tools/simulate.sh $(CHECK_RUN)/switch switch_tb "rate switch passed" \
+	  $(CHECK_NETLIST) tests/checks/switch_tb.sv
+
+# the bc2x enable blind to the bc enable, then clocked on the rising edge
+check_switch_bad: $(CHECK_NETLIST)
+	@mkdir -p $(SWITCH_BAD)
+	python3 tests/checks/mutate_netlist.py tie-in-cone $(CHECK_NETLIST) $(SWITCH_BAD)/interlock.v \
+	  --flop u_clocks.enable_bc2x --net u_clocks.enable_bc
+	@if SIM_MACROS=$(SWITCH_MACROS) bash tools/simulate.sh $(SWITCH_BAD)/interlock switch_tb "rate switch passed" \
+	    $(SWITCH_BAD)/interlock.v tests/checks/switch_tb.sv; then \
+	  echo "error: the switch check passed a switch without its interlock"; exit 1; fi
+	@grep -q 'both switch legs enabled' $(SWITCH_BAD)/interlock/sim.log
+	python3 tests/checks/mutate_netlist.py rising-edge $(CHECK_NETLIST) $(SWITCH_BAD)/edge.v \
+	  --flop u_clocks.enable_bc2x
+	@if SIM_MACROS=$(SWITCH_MACROS) bash tools/simulate.sh $(SWITCH_BAD)/edge switch_tb "rate switch passed" \
+	    $(SWITCH_BAD)/edge.v tests/checks/switch_tb.sv; then \
+	  echo "error: the switch check passed a switch enable clocked on the rising edge"; exit 1; fi
+	@grep -q 'fmt_clk pulse shorter than' $(SWITCH_BAD)/edge/sim.log
