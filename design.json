@@ -28,12 +28,15 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
   "bench": {
     "top": "tpp_tb",
-    "files": ["tb/tpp_model_pkg.sv", "tb/tpp_tb.sv"],
+    "files": ["tb/tpp_model_pkg.sv", "tb/tpp_sram_models.sv", "tb/tpp_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=traffic +rate=1", "+test=rate_switch",
+                 "+test=ahb_resets", "+test=random_resets +seed=1", "+test=random_resets +seed=2",
+                 "+test=tables", "+test=forwarding", "+test=reset_update", "+test=lock",
+                 "+test=bunch", "+test=saturation"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/tpp_model_pkg.sv",

@@ -108,3 +108,14 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops and chains are added after the floorplan, so functional comparison holds scan_en and scan_mode low"
+
+# coverage
+[[coverage.exclude]]
+module = "tpp_ahb_slave"
+text = ["default: begin"]
+reason = "the phase register resets to PHASE_IDLE and loads only the five named codes, so no input leads to the default arm"
+
+[[coverage.exclude]]
+module = "tpp_config"
+text = ["default: begin"]
+reason = "the handshake state resets to ST_IDLE and loads only the six named codes, so no input leads to the default arm"
