@@ -1,13 +1,14 @@
 Kingaroy-TPP netlist checks
 ===========================
 
-Three checks are run on a gate-level netlist of ``kingaroy_tpp``: a proof of
+Four checks are run on a gate-level netlist of ``kingaroy_tpp``: a proof of
 equivalence with the RTL, a simulation that shifts a pattern through every scan
-chain, and a four-state simulation of the resets. They take the synthesized
-netlist as well as the netlist of the layout, and are repeated on the final
-netlist when the layout is complete. Each check ends with a non-zero status
-when it fails, when an input or a tool is missing, when it runs out of time,
-and when its result cannot be read.
+chain, a four-state simulation of the resets, and a simulation of rate changes
+and resets under traffic. They take the synthesized netlist as well as the
+netlist of the layout, and are repeated on the final netlist when the layout
+is complete. Each check ends with a non-zero status when it fails, when an
+input or a tool is missing, when it runs out of time, and when its result
+cannot be read.
 
 Running the checks
 ------------------
@@ -25,10 +26,12 @@ Running the checks
      - shift simulation of all 16 chains at once
    * - ``check_reset``
      - four-state reset simulation
+   * - ``check_switch``
+     - rate changes and resets under traffic
    * - ``checks``
-     - the three checks
+     - the four checks
    * - ``checks_bad``
-     - the three checks on broken inputs, each of which must fail
+     - the four checks on broken inputs, each of which must fail
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +136,93 @@ periods beyond the release of each synchronizer. None of them may be unknown
 or floating. ``ser_valid`` must also be low, because ``dig_bcr`` never rises
 and the core never reaches its running state.
 
+Rate switch simulation
+----------------------
+
+The netlist is simulated in four states with the same cell models, but the
+memory macros are the behavioural models of the RTL bench instead of black
+boxes, so that every frame is defined. The models start with random contents.
+``bc_clk``, ``core_clk`` and ``bc2x_clk`` rise together at 0 and every
+49.9 ns. ``hclk`` runs at 20 ns with its rising edges 3.217 ns after the
+nanosecond marks, so that no flop samples a signal from another domain in the
+step in which it changes. ``scan_mode``, ``scan_en`` and ``scan_clk`` are 0.
+``rst_n`` is low for 200 ns and ``hresetn`` for 100 ns from the start.
+
+After every ``bc_clk`` edge ``dig_sample`` takes a random value, and
+``dig_bcr`` is raised once every one to four crossings at random. A
+single-master AHB-Lite bus writes the five coefficients and the 24 gains, so
+that frames carry non-zero sums, and polls ``STATUS.running`` before the first
+rate write and after every reset. The run then has three parts.
+
+1. Eight writes to ``CONTROL.rate`` that alternate between the rates, each
+   started a different number of ``bc_clk`` and ``hclk`` cycles after the
+   frames of the previous rate have settled.
+2. Four pulses of ``rst_n`` at 10.24 Gb/s, at 0.05, 0.35, 0.65 and 0.95 of a
+   ``fmt_clk`` high phase after the first to fourth following rising edge.
+3. The same four pulses at 5.12 Gb/s, each after a write that selects that
+   rate.
+
+Every rate change and every reset is followed by at least eight frames at the
+expected rate before the next one starts. ``fmt_clk`` is the net on pin X of
+``u_clocks.u_fmt_or``, and the leg enables are the nets on pin B of
+``u_clocks.u_fmt_bc_and`` and ``u_clocks.u_fmt_bc2x_and``. The end of a write
+is the ``hclk`` edge at which ``ahb_readyout`` completes it, and a word is
+sampled 3 ns after the rising edge of ``fmt_clk`` that launched it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Observed
+     - Requirement
+   * - each high and low phase of ``fmt_clk`` from the release of ``rst_n``
+     - at least 6.2365 ns (half a ``bc2x_clk`` period less 1 ps), with every
+       edge a multiple of 6.2375 ns from time 0 and no glitch of zero width
+   * - leg enables
+     - never unknown, never both high
+   * - first rising edge of ``fmt_clk`` after a leg enable rises
+     - on a ``bc_clk`` edge
+   * - ``ser_valid`` after a rate write
+     - low at most two crossings after the end of the write, and high again
+       at most four crossings after it, at a ``bc_clk`` edge with
+       ``ser_first``
+   * - words at 10.24 Gb/s
+     - ``fmt_clk`` period 12.475 ns, both words valid, ``ser_first`` high on
+       the word launched at a ``bc_clk`` edge and low on the next
+   * - words at 5.12 Gb/s
+     - ``fmt_clk`` period 24.95 ns, every word valid with ``ser_first``
+   * - content of each valid frame
+     - correct parity. At 10.24 Gb/s each sum equals the ET of its four
+       towers. At 5.12 Gb/s a sum is zero exactly where the lane's hit bits
+       are zero, and bits 111 to 80 are zero
+   * - bunch-0 marker
+     - high exactly in the frames of crossings captured with ``dig_bcr``
+       high nine crossings earlier, and high at least once in the first four
+       frames after every change
+   * - ``rst_n`` low
+     - ``ser_valid`` low from three crossings after ``rst_n`` falls until the
+       first valid word after it rises, which comes at a ``bc_clk`` edge with
+       ``ser_first`` and at 10.24 Gb/s
+   * - ``ser_word``, ``ser_valid``, ``ser_first``
+     - change only 1 ns after a rising edge of ``fmt_clk``
+   * - ``ser_valid``, ``ser_first``, ``ahb_readyout``, ``ahb_resp``
+     - never unknown, from four periods after the first release of their
+       reset, sampled every nanosecond
+
+Without delays a broken interlock shows at most as a glitch of zero width.
+Every falling edge of ``bc_clk`` coincides with a rising edge of ``bc2x_clk``,
+so an overlap of the two enables makes ``fmt_clk`` fall and rise again in the
+same time step. Whether the glitch appears depends on the simulator's order of
+events, so the bench fails on the overlap of the enables as well as on the
+glitch.
+
+A run passes only when it has judged 12 rate changes, 8 resets and 16 starts
+of a leg, when the rate writes ended in at least four of the five slots of the
+frame, and when it has seen a ``fmt_clk`` pulse in every ``bc_clk`` period, at
+least 160 frames and at least 64 frames with a non-zero sum. An AHB phase
+longer than 100 ``hclk`` cycles, 60 polls of ``STATUS`` without the running
+state, 60 crossings without the expected frames and 100 us of simulated time
+are failures.
+
 Broken inputs
 -------------
 
@@ -154,6 +244,13 @@ passes only where the check fails for the expected reason.
    * - ``check_reset_bad``
      - ``rst_n`` low for 20 ns, less than one ``bc_clk`` period
      - ``ser_first`` unknown after the reset
+   * - ``check_switch_bad``
+     - the ``bc_clk`` enable held at 0 in the logic before the ``bc2x_clk``
+       enable flop
+     - both switch legs enabled, and a glitch of zero width on ``fmt_clk``
+   * - ``check_switch_bad``
+     - the ``bc2x_clk`` enable flop clocked on the rising edge
+     - a ``fmt_clk`` high phase of 1 ns
 
 What the checks leave out
 -------------------------
@@ -175,3 +272,14 @@ AHB transfer is made and no crossing becomes valid. An absent ``hresetn`` is
 not detected, because the AHB outputs settle from the idle bus alone. The
 memory contents, ``ser_word`` and ``ahb_rdata`` are not judged, and reset
 lengths between the minimum and zero are tried only at 20 ns.
+
+The rate switch simulation has no timing either. Skew between the two legs,
+the delay of the enables and the real width of the pulses near a change are
+left to static timing. The memories start random, so frames are judged for
+their consistency and for the bunch-0 marker, not against the processing of
+the specification. One ``hclk`` phase and one random seed are run. The
+counter's wrap after bunch 3,563, ``rst_n`` at other phases or shorter than
+its minimum, ``hresetn`` during traffic, a write during a rate change and
+``scan_mode`` are not tried. The enable of the ``bc_clk`` leg cannot be shown
+to depend on the other enable here, because the ``bc2x_clk`` enable always
+falls half a ``bc2x_clk`` period before the ``bc_clk`` leg's falling edge.

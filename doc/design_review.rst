@@ -27,7 +27,7 @@ Findings of the first review
      - Averages port 0 is free only in slot 1, which carries AHB reads and
        writes and the refresh read, AHB first. AHB writes to the averages get
        ERROR while updates are enabled.
-     - bench run ``ahb_slots``
+     - bench run ``tables``
    * - R2
      - The refresh read on port 1 in slot 4 met the B0 write of the same word
        at {band, 63, 0}, and froze an undefined word into the pedestals.
@@ -35,7 +35,7 @@ Findings of the first review
      - The refresh reads averages port 0 in slot 1 and writes pedestals
        port 0 in slot 4. Only the forwarded update read meets a write to its
        word.
-     - bench run ``ahb_slots`` (refresh pass across the saturated word)
+     - bench run ``tables`` (refresh pass across the saturated word)
    * - R3
      - A direct core-to-fmt path at 10.24 Gb/s leaves -0.12 ns before any wire.
      - serious
@@ -58,7 +58,7 @@ Findings of the first review
        their own reset or a synchronized copy of the other's; a request whose
        sender is in reset is dropped; on ``rst_n`` the request is withdrawn
        before ERROR.
-     - bench run ``reset_ahb``
+     - bench runs ``ahb_resets`` and ``random_resets``
    * - R6
      - During a rate switch ``fmt_clk`` stops for 2.5 crossings while
        ``ser_valid`` stays high on a frozen word.
@@ -78,19 +78,19 @@ Findings of the first review
        registers and an unlocked slot counter.
      - moderate
      - Updates and ``ser_valid`` wait for the running state.
-     - bench run ``reset_tables``
+     - bench run ``reset_update``
    * - R9
      - An asynchronously cleared address flop changes inside the macro's
        setup window and writes a mixed address.
      - moderate
      - Registers that drive SRAM pins are reset synchronously.
-     - bench run ``reset_tables``
+     - bench run ``reset_update``
    * - R10
      - An asynchronous reset of an active switch enable cuts an ``fmt_clk``
        pulse to 1.5 ns.
      - moderate
      - The enables take the reset on their own falling edges.
-     - bench runs ``reset_tables`` and ``rate_switch``; netlist simulation
+     - bench run ``rate_switch`` (output spacing only); netlist simulation of the switch
    * - R11
      - 93 to 137 tracks a lane cross the north row where a 40 um channel has
        about 90.
@@ -148,7 +148,7 @@ Findings of the second review
        takes ``rst_n`` through a two-flop synchronizer as a synchronous reset,
        so assertion is synchronous too and the pipeline keeps its values until
        the reset acts on all of it at one edge.
-     - bench run ``reset_tables``
+     - bench run ``reset_update``
    * - S2
      - A slot counter locked to the first rise of the ``bc_clk`` toggle is two
        slots off when the toggle first rises at the non-coincident edge, and
@@ -157,4 +157,4 @@ Findings of the second review
      - The lock is by run length: two equal samples follow the coincident
        edge and three the other, so the change after a run of two starts
        slot 3, whatever the release phase.
-     - bench run ``reset_phase``
+     - bench run ``lock``

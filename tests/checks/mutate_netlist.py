@@ -49,6 +49,108 @@ def swap_scan_links(args):
     return text
 
 
+INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*,|\s*$)", re.S)
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "Z", "COUT", "SUM"}
+SEQUENTIAL = re.compile(r"__(s?e?df|s?dl)")
+
+
+def plain(name):
+    return name.lstrip("\\").strip()
+
+
+def cells(text):
+    instances = {}
+    drivers = {}
+    for match in INSTANCE.finditer(text):
+        cell, name = match.group(1), plain(match.group(2))
+        pins = [(pin.group(1), plain(pin.group(2)), match.start(3) + pin.start(2), match.start(3) + pin.end(2))
+                for pin in PIN.finditer(match.group(3))]
+        instances[name] = (cell, pins)
+        for pin, net, _, _ in pins:
+            if pin in OUTPUT_PINS:
+                drivers[net] = name
+    return instances, drivers
+
+
+def find_flop(instances, flop):
+    names = [name for name in instances if name == flop or name.startswith(flop + "$")]
+    if len(names) != 1:
+        sys.exit(f"error: {len(names)} instances named {flop}")
+    return names[0]
+
+
+def connection(instances, name, wanted):
+    for pin, net, start, end in instances[name][1]:
+        if pin == wanted:
+            return net, start, end
+    sys.exit(f"error: {name} has no {wanted} connection")
+
+
+def tie_in_cone(args):
+    text = read(args.netlist)
+    instances, drivers = cells(text)
+    flop = find_flop(instances, args.flop)
+    if args.value not in ("1'b0", "1'b1"):
+        sys.exit("error: give the value as 1'b0 or 1'b1")
+
+    # copies of the net through buffers and inverters, with their inversion
+    copies = {args.net: 0}
+    growing = True
+    while growing:
+        growing = False
+        for name, (cell, pins) in instances.items():
+            kind = re.search(r"__(clkinv|inv|bufinv|clkbuf|buf|dlygate|dlymetal|clkdlybuf)\w*_\d+$", cell)
+            if not kind:
+                continue
+            source = [net for pin, net, _, _ in pins if pin == "A"]
+            output = [net for pin, net, _, _ in pins if pin in OUTPUT_PINS]
+            if source and output and source[0] in copies and output[0] not in copies:
+                copies[output[0]] = copies[source[0]] ^ ("inv" in kind.group(1))
+                growing = True
+
+    # the combinational cone of D, up to flops and ports
+    ties = []
+    seen = set()
+    pending = [connection(instances, flop, "D")[0]]
+    while pending:
+        net = pending.pop()
+        if net in seen or net not in drivers:
+            continue
+        seen.add(net)
+        cell, pins = instances[drivers[net]]
+        if SEQUENTIAL.search(cell):
+            continue
+        for pin, source, start, end in pins:
+            if pin in OUTPUT_PINS:
+                continue
+            if source in copies:
+                value = "1'b1" if (args.value == "1'b1") != copies[source] else "1'b0"
+                ties.append((start, end, value, f"{drivers[net]}/{pin}"))
+            else:
+                pending.append(source)
+    if not ties:
+        sys.exit(f"error: {args.net} does not reach the D input of {flop}")
+
+    for start, end, value, pin in sorted(ties, reverse=True):
+        text = text[:start] + value + text[end:]
+    print(f"tied {args.net} to {args.value} at " + ", ".join(sorted(f"{pin} ({value})" for _, _, value, pin in ties)))
+    return text
+
+
+def rising_edge(args):
+    text = read(args.netlist)
+    instances, drivers = cells(text)
+    flop = find_flop(instances, args.flop)
+    clock, start, end = connection(instances, flop, "CLK")
+    inverter = drivers.get(clock)
+    if inverter is None or not re.search(r"__(clk)?inv_", instances[inverter][0]):
+        sys.exit(f"error: the clock of {flop} does not come from an inverter")
+    source = connection(instances, inverter, "A")[0]
+    print(f"clocked {flop} from {source}, before the inverter {inverter}")
+    return text[:start] + ("\\" + source + " " if not re.fullmatch(r"\w+", source) else source) + text[end:]
+
+
 def retype(args):
     text = read(args.netlist)
     pattern = re.compile(rf"^(\s*){re.escape(args.cell)}(\s)", re.M)
@@ -76,6 +178,20 @@ def main():
     change.add_argument("--cell", required=True)
     change.add_argument("--into", required=True)
     change.set_defaults(run=retype)
+
+    tie = commands.add_parser("tie-in-cone", help="hold a net constant in the logic that feeds a flop's D input")
+    tie.add_argument("netlist")
+    tie.add_argument("output")
+    tie.add_argument("--flop", required=True, help="flop instance, without the suffix that synthesis adds after $")
+    tie.add_argument("--net", required=True)
+    tie.add_argument("--value", default="1'b0")
+    tie.set_defaults(run=tie_in_cone)
+
+    edge = commands.add_parser("rising-edge", help="clock a falling-edge flop on the rising edge")
+    edge.add_argument("netlist")
+    edge.add_argument("output")
+    edge.add_argument("--flop", required=True, help="flop instance, without the suffix that synthesis adds after $")
+    edge.set_defaults(run=rising_edge)
 
     args = parser.parse_args()
     if args.command == "swap-scan-links" and len(args.link) != 2:
