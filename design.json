@@ -22,7 +22,7 @@
     {"port": "bc_clk", "period_ns": 24.95, "target_ns": 24.95},
     {"port": "bc2x_clk", "period_ns": 12.475, "target_ns": 12.475},
     {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 50.0}
+    {"port": "scan_clk", "period_ns": 50.0, "target_ns": 50.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],

@@ -175,7 +175,10 @@ An ERROR response takes the two cycles of AHB-Lite: ``ahb_resp`` high with
   nothing is carried out later.
 
 An ERROR transfer changes nothing. Read data of an ERROR transfer is not
-specified. ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY.
+specified. ``ahb_rdata`` changes only during the data phase of a read that
+has crossed into the core, and holds through writes, idle cycles, local ERROR
+responses and resets of either domain. ``IDLE`` and ``BUSY`` transfers get a
+zero-wait OKAY.
 
 Address map
 ~~~~~~~~~~~

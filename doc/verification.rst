@@ -15,8 +15,10 @@ Testbench
 The clocks run at their own periods with rising edges of ``core_clk``,
 ``bc_clk`` and ``bc2x_clk`` aligned every 49.9 ns. ``hclk`` runs at 20 ns with
 a phase taken from the seed, so over 9.98 us its edges pass through 499
-positions in the slot frame. ``scan_mode``, ``scan_en`` and ``scan_in`` are 0.
-A watchdog ends every run after 3 ms of simulated time.
+positions in the slot frame. ``scan_en`` and ``scan_in`` are 0 throughout.
+``scan_mode`` is 0 and ``scan_clk`` stopped low, except in the scan-mode phase
+at the end of ``+test=ahb_resets``, where ``scan_clk`` runs at 50 ns. A
+watchdog ends every run after 3 ms of simulated time.
 
 A new crossing is driven 1 ns after each ``bc_clk`` edge: a baseline per tower,
 uniform noise, and pulses of five samples with random amplitude. ``dig_bcr``
@@ -92,12 +94,19 @@ Checks in every run
      - every change of ``ser_*`` on a ``bc2x_clk`` rising edge, and at
        5.12 Gb/s on a ``bc_clk`` edge, with no change between the two words
    * - ``ahb_readyout``, ``ahb_resp``
-     - high and low while no transfer is in its data phase, the two-cycle
+     - high and low in every ``hclk`` cycle in which no transfer is in its
+       data phase, and from the second ``hclk`` edge of ``hresetn`` on while
+       it is low, as AHB-Lite requires of a slave in reset; the two-cycle
        ERROR, OKAY or ERROR as the interface requires, a zero-wait OKAY for a
        transfer that the slave ignores after ``hresetn``, at most 400 wait
        states
    * - ``ahb_rdata``
-     - every OKAY read against the model, for all registers and tables
+     - every OKAY read against the model, for all registers and tables; in
+       every ``hclk`` cycle, unchanged except at an edge inside the data phase
+       of a read that can have crossed into the core: one that the slave does
+       not ignore after ``hresetn``, of size 2 and aligned, not started while
+       the core is in reset, not answered with an ERROR without wait states
+       and not cut by ``hresetn`` before that edge
    * - latency
      - the frame with the bunch-0 marker of an isolated ``dig_bcr`` sample
        appears exactly 9 ``bc_clk`` periods after its capture edge
@@ -129,7 +138,9 @@ Runs
        back within four, first word with ``ser_first`` and the new format
      - Rate change, pulse width through the output timing
    * - ``+test=ahb_resets``
-     - ``rst_n`` (200 ns) and ``hresetn`` (100 ns) asserted in each core cycle
+     - reads at the edges of the register map (0x24, 0x28, 0x3C, 0x9C, 0xA0,
+       0xFC, 0x100) and writes of ``ID``, ``STATUS``, 0xA0 and 0xFC; then
+       ``rst_n`` (200 ns) and ``hresetn`` (100 ns) asserted in each core cycle
        of a pedestal read and of a pedestal write, each alone, then the word
        read back; after each ``hresetn`` a transfer at the third ``hclk``
        edge, the first after the slave leaves reset (carried out, read of
@@ -139,8 +150,8 @@ Runs
        edge after it rises (ERROR); transfers while ``hresetn`` is low and at
        the first and second edge after it rises (zero-wait OKAY), writes of
        ``NOISE``, a pedestal word and a mask word among them, then read back
-       unchanged
-     - R5, Resets at the interface
+       unchanged; then ``scan_mode`` (below)
+     - R5, Resets at the interface, the reset synchronizer bypass
    * - ``+test=random_resets +seed=1``, ``+seed=2``
      - random traffic and random accesses (errors, IDLE and BUSY transfers,
        unselected transfers, back-to-back pairs, writes of registers and
@@ -174,8 +185,32 @@ Runs
      - bunch counter, bunch-0 marker
    * - ``+test=saturation``
      - large coefficients and gains, pedestals at both ends of their range,
-       pulses on all four towers of a lane; fails unless a sum of 508 is seen
+       pulses on all four towers of a lane; fails unless a sum of 508 is seen;
+       then coefficients of 31 with every pedestal set so that the gain
+       product sits in range, and then just above :math:`2^k` before the
+       clamp, for k = 11 to 17
      - R14, clamps, noise cut
+
+The scan-mode phase starts from the running state at 10.24 Gb/s. The bench
+stops its model and output monitors, raises ``scan_mode`` 1 ns before a common
+rising edge, while ``core_clk``, ``bc_clk``, ``bc2x_clk`` and ``scan_clk`` are
+low, so that no tree sees a rising edge, and then starts ``scan_clk``. Every tree then runs on
+``scan_clk`` and every reset comes from its pin (Kingaroy-TPP specification,
+Clocks and Resets). The phase checks, at each ``scan_clk`` falling edge:
+
+- ``ser_valid`` high before ``rst_n`` falls, low at the first ``scan_clk``
+  edge after it falls, through the bypass of the ``fmt_clk`` synchronizer,
+  and low while ``rst_n`` is low;
+- ``ahb_readyout`` high and ``ahb_resp`` low while ``hresetn`` is low; a
+  transfer of size 0 at the first ``scan_clk`` edge after ``hresetn`` rises
+  gets the two-cycle ERROR, so the slave has left reset at the pin and does
+  not ignore it;
+- a read of ``ID`` at the third ``scan_clk`` edge after ``rst_n`` rises gets
+  wait states and OKAY with the identifier: the core has left reset at the pin
+  and the slave sees it through its two-flop handshake synchronizer;
+- ``ahb_rdata`` unchanged from the start of the phase until that read.
+
+The phase stays in ``scan_mode`` to the end of the run.
 
 Measurement of the rate change
 ------------------------------
@@ -202,33 +237,78 @@ branches stay unreached:
 - the hold arm of the gain bank, whose gated clock runs only for a reset or a
   gain write while ``scan_en`` is low.
 
+Over all runs, coverage reaches 98.5 % of lines and 97.7 % of branches. Two
+draws of the mutants are run: the default draw catches 28 of 30 and 19 of 20
+in control logic, and ``--seed 2`` catches 29 of 30 and 19 of 20. The table
+lists each mutant that has survived a draw and what answers it.
+
 .. list-table:: Surviving mutants
    :header-rows: 1
 
    * - Mutant
-     - Why no run fails
+     - Answer
    * - ``ahb_rdata`` also loaded at the end of a write
-     - read data is checked only in the last data cycle of an OKAY read, since
-       AHB-Lite and the interface leave it open in a write
-   * - ``scan_clk`` held off the ``bc2x_clk`` test multiplexer
-     - shows only in ``scan_mode``, where the switch gates that leg off
+     - caught by the check of ``ahb_rdata`` in every ``hclk`` cycle
    * - ``scan_mode`` held low at the bypass of the ``fmt_clk`` reset
        synchronizer
-     - shows only in ``scan_mode``, which no run enters
+     - caught by the scan-mode phase: ``ser_valid`` stays high at the first
+       ``scan_clk`` edge after ``rst_n`` falls
+   * - the clamp of a tower's ET blind to bit 17 of the gain product
+     - caught by the pedestal sweep of ``+test=saturation``, which puts the
+       product just above :math:`2^{17}`
+   * - bit 1 of coefficient c4 stuck at 0 in one tower
+     - caught by the same sweep: the tower's pedestal no longer hides its
+       output while c4 is 31
+   * - ``STATUS`` not read-only
+     - caught by the write of ``STATUS`` in ``+test=ahb_resets``
+   * - register indices above the last gain taken as gains
+     - caught by the reads and writes of 0xA0 and 0xFC in
+       ``+test=ahb_resets``
+   * - ``scan_clk`` held off the ``bc2x_clk`` test multiplexer
+     - none: while ``scan_mode`` is high, the multiplexed ``bc2x_clk`` clocks
+       only the enable flop of its switch leg, whose output the hold gates
+       mask, so no other register changes. The enables differ only after
+       ``scan_mode`` falls, which the interface makes static, and then only
+       for two ``bc_clk`` periods; with ``rst_n`` held low over that change,
+       only ``ser_word`` can differ, which is not specified while
+       ``ser_valid`` is low
    * - lane 0 read data selected when the address matches no lane
-     - only lanes 6 and 7 match none, and their accesses get ERROR before any
-       memory read, so no input shows it
+     - none: only lanes 6 and 7 of the averages and 6 to 15 of the pedestals
+       match none, and the core answers those with ERROR from the register
+       path, so lane read data reaches the reply only for lanes 0 to 5. The
+       address cannot change under a request: the slave loads it only at the
+       start of a transfer, and after ``hresetn`` not before its third
+       ``hclk`` edge, by when the core has dropped the withdrawn request
    * - reset lost on the pipeline tags of one lane
-     - the tags shift out within eight core cycles of the reset and the reset
-       lasts at least twenty, so no reset of legal length shows it
+     - none: in reset the slot lock is cleared, so the tags shift in inactive
+       entries, and in a reset of legal length all entries are inactive
+       before it ends. Active entries in the first cycles of the reset only
+       clock the peak finder's candidate registers, which the first two
+       crossings of each pair after the lock overwrite, and those crossings
+       precede the first valid crossing ``V``; the pair tag of an inactive
+       entry selects only data that nothing uses
+   * - the slot lock taken at the first change of the sampled toggle after
+       reset, without the run of two
+     - not answered: the lock falls one frame early with the right slots, so
+       the first valid crossing comes two crossings early when it is six
+       crossings after the first copy. The model accepts every first copy in
+       the twelve crossings after ``rst_n`` rises, so no run fails. The
+       specification fixes the lock exactly (Slot frame); a model that
+       derives the first copy from the release time through the two-flop
+       synchronizers of both domains would catch it
+   * - ``pk_valid`` of one lane held high after reset
+     - none: the extra loads of the formatter's pair registers fall in the
+       inactive slot, whose pair tag matches the last active entry, so they
+       load the same value again; before the lock they load only the frames
+       of crossings before ``V``
 
 Limits
 ------
 
 The following is not checked:
 
-- the content of ``ser_word`` while ``ser_valid`` is low, and of AHB read data
-  with an ERROR response, in a write or between transfers;
+- the content of ``ser_word`` while ``ser_valid`` is low, and the value of AHB
+  read data in a read that the core answers with ERROR;
 - frames of crossings in flight during a configuration write (those captured
   from nine crossings before the transfer to one after it, and their
   neighbours through the peak finder), during a refresh copy
@@ -236,8 +316,13 @@ The following is not checked:
   that the output does not reveal;
 - the exact core cycle in which an AHB access, an update or a refresh copy
   lands, which is judged only within its window;
-- ``scan_mode``, ``scan_en`` and ``scan_out``, which are held at 0, so the
-  synchronizer bypass and the clock gates' test enable are not exercised;
+- the exact frame in which the slot sequencer locks, which is judged only
+  within the twelve crossings after ``rst_n`` rises;
+- ``scan_en`` and ``scan_out``: ``scan_en`` is held at 0, so the clock gates'
+  test enable and the shift are not exercised, and ``scan_out`` is low in the
+  RTL;
+- the frame output in ``scan_mode``, and leaving ``scan_mode``, which the
+  interface makes static;
 - transfers whose request the core drops without a reset, which only a
   ``rst_n`` shorter than its minimum produces;
 - clock pulses that do not change the output register.

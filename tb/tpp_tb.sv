@@ -125,6 +125,20 @@ module tpp_tb;
     end
   end
 
+  // scan_clk runs only in the scan-mode phase, from its low level
+  bit scan_run = 0;
+
+  initial begin
+    scan_clk = 0;
+    wait (scan_run);
+    forever begin
+      #(25.0);
+      scan_clk = 1;
+      #(25.0);
+      scan_clk = 0;
+    end
+  end
+
   // stimulus
   int  base_level [TOWERS];
   int  noise_amp = 3;
@@ -142,6 +156,7 @@ module tpp_tb;
   longint bcr_caps [$];
   longint rst_release_ps = 0;
   int  crossing_now = 0;
+  bit  model_on = 1;
 
   function automatic bit bcr_allowed(int n);
     if (!rst_n) return 0;
@@ -195,7 +210,7 @@ module tpp_tb;
     forever begin
       @(posedge bc_clk);
       crossing_now = int'((now_ps() + BC_PS / 2) / BC_PS);
-      m.tick(crossing_now);
+      if (model_on) m.tick(crossing_now);
       #1;
       drive_crossing(crossing_now + 1);
     end
@@ -426,10 +441,32 @@ module tpp_tb;
 
   // AHB master, one transfer at a time
 
+  // outputs in every hclk cycle; the scan-mode phase checks its own
+  bit        scan_phase = 0;
+  bit        read_window = 0;
+  longint    read_from_ps = 0;
+  bit        rdata_seen = 0;
+  bit [31:0] rdata_last;
+  int        hreset_edges = 0;
+
+  always @(posedge hclk) hreset_edges = hresetn ? 0 : hreset_edges + 1;
+
   always @(negedge hclk) begin
-    if (ahb_check && hresetn && !in_data) begin
-      if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)
-        m.fail($sformatf("AHB idle: readyout %b resp %b", ahb_readyout, ahb_resp));
+    automatic longint edge_ps = now_ps() - HCLK_PS / 2;
+    automatic bit cut;
+    if (!scan_phase) begin
+      if ((ahb_check && hresetn && !in_data) || (!hresetn && hreset_edges >= 2)) begin
+        if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)
+          m.fail($sformatf("AHB %s: readyout %b resp %b", hresetn ? "idle" : "in hresetn",
+                           ahb_readyout, ahb_resp));
+      end
+      // read data moves only in the data phase of a read that reaches the core
+      cut = m.hreset_assert_ps > read_from_ps && m.hreset_assert_ps <= edge_ps;
+      if (rdata_seen && ahb_rdata != rdata_last && !(read_window && in_data && edge_ps > read_from_ps && !cut))
+        m.fail($sformatf("ahb_rdata changed from 0x%08h to 0x%08h at %0d ps, outside the data phase of a read that reached the core",
+                         rdata_last, ahb_rdata, edge_ps));
+      rdata_last = ahb_rdata;
+      rdata_seen = 1;
     end
   end
 
@@ -478,6 +515,9 @@ module tpp_tb;
     in_data = 1;
     transfers++;
     m.ahb_begin(op);
+    read_window = !write && !op.ignored && size == 3'd2 && addr[1:0] == 2'b00 &&
+                m.core_reset_state(op.t_start, op.t_start) != 1;
+    read_from_ps = op.t_start;
     rate_write = write && addr == 16'h0004 && size == 3'd2 && wdata[0] != bench_rate && !op.ignored;
     if (rate_write) begin
       if (running_seen) begin
@@ -511,6 +551,8 @@ module tpp_tb;
       if (err_first && !(rdy && rsp)) m.fail("AHB ERROR response not followed by its second cycle");
       if (!err_first && rdy && rsp) m.fail("AHB ERROR response without its first cycle");
       if (rsp && !rdy) err_first = 1;
+      // an ERROR without wait states is the slave's own
+      if (rsp && !rdy && waits == 0) read_window = 0;
       @(posedge hclk);
       if (!hresetn && !drive_in_hreset) break;
       if (rdy) break;
@@ -521,6 +563,7 @@ module tpp_tb;
       end
     end
     in_data = 0;
+    read_window = 0;
     op.t_end = now_ps();
     if (waits > ahb_waits_max) ahb_waits_max = waits;
     op.waits = waits;
@@ -909,8 +952,22 @@ module tpp_tb;
     read_only(mask_word);
   endtask
 
+  // the edges of the register map, and writes of the read-only registers
+  task automatic map_edges();
+    bit [15:0] reads [7] = '{16'h0024, 16'h0028, 16'h003C, 16'h009C, 16'h00A0, 16'h00FC, 16'h0100};
+    bit [31:0] rd;
+    ahb_status_t st;
+    foreach (reads[i]) ahb_transfer(reads[i], 0, 0, 3'd2, rd, st);
+    ahb_transfer(16'h0000, 1, 32'hFFFF_FFFF, 3'd2, rd, st);
+    ahb_transfer(16'h0024, 1, 32'hFFFF_FFFF, 3'd2, rd, st);
+    ahb_transfer(16'h00A0, 1, 32'hFF, 3'd2, rd, st);
+    ahb_transfer(16'h00FC, 1, 32'hFF, 3'd2, rd, st);
+    read_only(16'h0000);
+  endtask
+
   task automatic test_ahb_resets();
     traffic_setup(0, 0);
+    map_edges();
     bcr_enable = 1;
     wait_running();
     for (int kind = 0; kind < 4; kind++) begin
@@ -1147,9 +1204,116 @@ module tpp_tb;
     set_coefs();
     write_word(16'h000C, 0);
     wait_crossings(60);
+    // products in range, then just above 2^k before the clamp, k = 11 to 17
+    coef_set = '{31, 31, 31, 31, 31};
+    set_coefs();
+    pulse_permille = 10;
+    for (int k = 10; k <= 17; k++) begin
+      int offset = (k == 10) ? 16 : (((1 << k) + 512) * 64) / 255;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int pair = 0; pair < 2; pair++) begin
+          int t = 4 * lane + 2 * pair;
+          write_word(ped_addr(lane, table_word(2, 63, pair)),
+                     {16'(pedestal_for(t + 1, 63) - offset), 16'(pedestal_for(t, 63) - offset)});
+        end
+      wait_crossings(30);
+    end
     wait_crossings(DEFER + 4);
     if (m.largest_sum != 508 || m.clipped_towers == 0)
       m.fail($sformatf("no saturated frame checked (largest sum %0d)", m.largest_sum));
+  endtask
+
+  // scan_mode with scan_en low: every tree on scan_clk, every reset from its pin
+  bit [31:0] scan_held;
+
+  task automatic scan_check(bit want, string what);
+    if (ser_valid !== want) m.fail($sformatf("scan_mode: ser_valid %b %s", ser_valid, what));
+    if (ahb_rdata != scan_held) m.fail($sformatf("scan_mode: ahb_rdata changed outside a read, %s", what));
+  endtask
+
+  task automatic test_scan_resets();
+    int waits;
+    scan_phase = 1;
+    model_on = 0;
+    mon_on = 0;
+    grid_on = 0;
+    ahb_check = 0;
+    // entered with scan_clk low, just before a common edge, so no tree sees a rising edge
+    @(posedge bc_clk);
+    while ((now_ps() % FRAME_PS) != 0) @(posedge bc_clk);
+    #(48.9);
+    scan_held = ahb_rdata;
+    if (!ser_valid) m.fail("bench: not running before scan_mode");
+    scan_mode = 1;
+    scan_run = 1;
+    repeat (4) @(negedge scan_clk);
+    scan_check(1, "before rst_n fell");
+    // rst_n reaches the output register through the bypass at the next edge
+    rst_n = 0;
+    @(negedge scan_clk);
+    scan_check(0, "at the first scan_clk edge after rst_n fell");
+    repeat (2) begin
+      @(negedge scan_clk);
+      scan_check(0, "while rst_n is low");
+    end
+    // hresetn released through the bypass: a transfer at the next edge is taken
+    hresetn = 0;
+    repeat (3) begin
+      @(negedge scan_clk);
+      scan_check(0, "while rst_n is low");
+      if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)
+        m.fail($sformatf("scan_mode: readyout %b resp %b in hresetn", ahb_readyout, ahb_resp));
+    end
+    hresetn = 1;
+    ahb_sel   = 1;
+    ahb_trans = 2'b10;
+    ahb_addr  = 16'h000C;
+    ahb_write = 0;
+    ahb_size  = 3'd0;
+    @(negedge scan_clk);
+    ahb_sel   = 0;
+    ahb_trans = 2'b00;
+    ahb_size  = 3'd2;
+    if (ahb_readyout !== 1'b0 || ahb_resp !== 1'b1)
+      m.fail($sformatf("scan_mode: transfer at the first scan_clk edge after hresetn rose: readyout %b resp %b, not the first ERROR cycle",
+                       ahb_readyout, ahb_resp));
+    scan_check(0, "in the ERROR response");
+    @(negedge scan_clk);
+    if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b1)
+      m.fail($sformatf("scan_mode: second ERROR cycle with readyout %b resp %b", ahb_readyout, ahb_resp));
+    scan_check(0, "in the ERROR response");
+    repeat (4) begin
+      @(negedge scan_clk);
+      scan_check(0, "while rst_n is low");
+      if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)
+        m.fail($sformatf("scan_mode AHB idle: readyout %b resp %b", ahb_readyout, ahb_resp));
+    end
+    // the core leaves reset at the pin, the slave sees it two edges later
+    rst_n = 1;
+    repeat (2) begin
+      @(negedge scan_clk);
+      scan_check(0, "after rst_n rose");
+    end
+    ahb_sel   = 1;
+    ahb_trans = 2'b10;
+    ahb_addr  = 16'h0000;
+    ahb_write = 0;
+    @(negedge scan_clk);
+    ahb_sel   = 0;
+    ahb_trans = 2'b00;
+    waits = 0;
+    while (ahb_readyout !== 1'b1 && waits < 100) begin
+      if (ahb_resp !== 1'b0) break;
+      @(negedge scan_clk);
+      waits++;
+    end
+    if (waits == 0 || ahb_resp !== 1'b0 || ahb_readyout !== 1'b1)
+      m.fail($sformatf("scan_mode: ID read at the third scan_clk edge after rst_n rose: readyout %b resp %b after %0d wait states",
+                       ahb_readyout, ahb_resp, waits));
+    else if (ahb_rdata != ID_VALUE)
+      m.fail($sformatf("scan_mode: ID read 0x%08h", ahb_rdata));
+    @(negedge scan_clk);
+    $display("summary: scan_mode resets checked, ID read after %0d wait states", waits);
   endtask
 
   // run
@@ -1201,6 +1365,7 @@ module tpp_tb;
     if (m.pending_reads.size() > 0) m.fail("reads left unchecked");
     if (m.frames_checked < min_frames)
       m.fail($sformatf("only %0d frames checked", m.frames_checked));
+    if (test_name == "ahb_resets") test_scan_resets();
     $display("summary: %0d frames checked (%0d with hits, largest sum %0d, %0d ETs clipped), %0d skipped",
              m.frames_checked, m.frames_busy, m.largest_sum, m.clipped_towers, m.frames_skipped);
     $display("summary: %0d reads checked (%0d of unknown words), %0d transfers, longest wait %0d hclk, %0d markers, %0d rate changes",
