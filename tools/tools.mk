@@ -10,7 +10,11 @@ pnr_run = $(PNR) $(1) > $(2) 2>&1
 # estimates after the clock tree follow the extraction rules
 ESTIMATE_HOOK = tools/estimates.tcl
 
-# the tree builder's own options: the slew aim at the registers, and no copies
-# of the clock gates, which the clock-tree stage has already placed by region
-CTS_TOOL_ARGS = -max_slew $(CTS_MAX_SLEW) -no_gate_clones
+# repair on extracted wires after detailed routing
+ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
+
+# the tree builder's own options: the slew aim at the registers, no copies
+# of the clock gates, which the clock-tree stage has already placed by region,
+# and a bound on skew, without which it clocks some memories a nanosecond early
+CTS_TOOL_ARGS = -max_slew $(CTS_MAX_SLEW) -no_gate_clones -max_skew 0.25
 export CTS_TOOL_ARGS
