@@ -5,38 +5,50 @@ Every clock of ``kingaroy_tpp`` enters at the west edge and passes its test
 multiplexer (``u_clocks.u_*_tmux``). ``fmt_clk`` also passes the switch, whose
 cells and enable flops are placed beside the multiplexers. The three clocks that
 reach the whole strip (``core_clk``, ``bc_clk`` and ``fmt_clk``) each have a
-spine of hand-placed buffers running east along the middle band. The tree
-builder works only below the spine's taps and below the clock gates. Delay
-cells in front of the taps and gates then bring every register to one common
-latency. ``hclk`` serves the AHB slave at the west end with a tree of its own,
-padded at its root to the same latency. ``bc2x_clk`` drives only the switch leg
-and its enable flop, and has no tree.
+spine of hand-placed inverters running east along the middle band. The tree
+builder works only below the spine's register taps and below the clock gates.
+Delay cells in front of the taps and gates then bring every register to one
+common latency. ``hclk`` serves the AHB slave at the west end with a tree of its
+own, padded at its root to the same latency. ``bc2x_clk`` drives only the switch
+leg and its enable flop, and has no tree.
 
 Spines
 ------
 
-A spine starts with a buffer beside its multiplexer (for ``fmt_clk``, beside
-``u_fmt_or``), which drives the west region and the first pitch. Further
-buffers stand one pitch apart, each where the trunk arrives, and carry it on to
-the next region. The strip is cut into regions of one pitch, centred on the
-spine nodes. Each region has a register tap for each band that holds registers
-of the clock (south, middle and north of the macro rows) and one gate tap for
-the clock gates of the region. All of them hang on the trunk at the node.
+Each spine starts with a small lead inverter beside its multiplexer (for
+``fmt_clk``, beside ``u_fmt_or``), so that the multiplexer drives a light load.
+The lead drives the first spine stage, which carries the trunk up to the middle
+band and east. The strip is cut into regions, and a spine stage stands at every
+second region boundary, where it carries the trunk on. Inverters are used
+because a ``clkinv_16`` drives a 1 mm trunk in about half the time of a
+``clkbuf_16`` at the slow corner. Every region has a register tap for each band
+that holds registers of the clock (south, middle and north of the macro rows),
+a tap of its own for the serializer's output registers, and one gate tap for the
+clock gates of the region. All of them hang on the trunk where it passes. A tap
+on an inverted stretch of the trunk is an inverter, so that every tap gives the
+true clock.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - spine buffers and taps
-     - ``sky130_fd_sc_hd__clkbuf_16``
-   * - pitch
-     - 1,105 um (1,000 um nominal, stretched so that the last node lies half a
-       pitch from the east core edge)
+   * - lead and spine stages
+     - ``clkinv_4``, then ``clkinv_16``
+   * - regions
+     - 10, 521 um wide (1,000 um nominal for a stage, two regions a stage, the
+       last region ending at the east core edge)
+   * - spine stages
+     - at regions 0, 2, 4, 6 and 8 (for ``fmt_clk`` up to 4), about 1,045 um
+       apart
+   * - register taps
+     - ``clkbuf_4`` or ``clkinv_2``, each with the tree's root buffer beside it
+   * - gate taps
+     - ``clkbuf_16`` or ``clkinv_8``, driving their gates directly
    * - spine rows
      - middle band centre, ``core_clk`` 20 um above, ``fmt_clk`` 20 um below
    * - trunk rule
-     - ``clock_spine``, twice the width and twice the spacing of each layer
+     - ``clock_spine``, twice the width and three times the spacing of each layer
    * - trunk layers
      - met3 and met4, as for every clock net that reaches no register
    * - clock gates
@@ -44,15 +56,46 @@ the clock gates of the region. All of them hang on the trunk at the node.
    * - pad cells
      - ``clkdlybuf4s50_1``, ``clkdlybuf4s15_1`` and ``clkbuf_1``
 
+A register tap drives only the root buffer of its tree, which is moved beside
+the tap once the tree is built, so that the small tap sees a short wire. A root
+that also clocks registers directly stays where the tree builder put it. A band
+of a region with fewer than three registers joins the nearest group of the same
+band instead of taking a tap of its own, since a lone register on its own tap
+is reached by one long wire (197 ps of slew at the typical corner). The tree
+builder bounds the skew of each tree to 0.25 ns. Without a bound it clocked the
+mask memory 1 ns before the registers of its own tap.
+
 A clock gate whose registers lie in several regions is copied into each of
 them, with its enable and test enable shared, so that no gated tree crosses a
-region boundary. The copies carry the gate's name with ``_r`` and the region
+region boundary. Fewer than three registers in a region join the copy of the
+nearest region. The copies carry the gate's name with ``_r`` and the region
 number. The gates stand beside their gate tap, so that every gated tree starts
 at the spine like the register trees.
 
-The switch enable flops are clocked at the switch inputs, ahead of every tree,
-on the falling edge of their leg. They are not part of any domain's skew, and
-their paths from the ``bc_clk`` registers are timed as half-cycle paths.
+The serializer's output registers (``ser_word``, ``ser_valid``, ``ser_first``)
+are placed in a block directly above their pins before the rest of the logic,
+and share one tap.
+
+The nets that the clock stage adds are named after their driving cell with
+``_net`` appended. A net must not share a cell's name, because a parasitic
+reader takes ``NAME:N`` for a pin of the cell and drops the wire.
+
+Switch and scan clock
+---------------------
+
+The switch enable flops are clocked on the falling edge of their leg at the
+switch inputs, ahead of every tree, behind one ``clkdlybuf4s50_1`` each. The
+delay cell moves their clock about 0.8 ns later at the slow corner, so that the
+``bc_clk`` registers that feed them (the reset synchronizer and the switch
+select) meet setup at the end of the tree. The enable still changes well inside
+the low phase of its leg. The enable flops are not part of any domain's skew,
+and are listed as clocked apart for port timing in the sign-off configuration.
+
+In ``func5g`` and ``shift`` the switch runs on its ``bc_clk`` leg, whose
+multiplexer also drives the ``bc_clk`` spine, so that leg is the later one. The
+trees are balanced in ``func5g`` for that reason. In ``shift``, ``scan_clk``
+reaches the five multiplexers through its port buffer, a ``clkbuf_16`` beside
+them, which puts about 0.25 ns on every tree in ``shift`` alone.
 
 Balancing
 ---------
@@ -64,10 +107,18 @@ corner. Delay cells are added in front of each tap until its registers reach
 the target. A gate tap takes the delay that all of its gates need, and each
 gate then the rest. A cell that overshoots is taken out and a smaller one tried.
 
-The target is 4.0 ns. Where the east regions reach their registers later than
-that, the latest one sets the common latency instead, so that the trees stay
-balanced. The tree as built is listed in ``build/flow/cts/clock_tree.rpt``
-(cells, pad counts and the remaining difference at each point).
+The target is 3.5 ns. Where a point reaches its registers later than that, the
+latest one sets the common latency instead, so that the trees stay balanced.
+In the current layout the trees are balanced to 4.19 ns, set by the 14
+registers of the ``core_clk`` north tap in region 7, with 215 pad cells and 41
+gate copies. The next latest point reaches its registers at 3.99 ns. The tree
+as built is listed in ``build/flow/cts/clock_tree.rpt`` (cells, pad counts, and
+for each point its latency before padding and the remaining difference).
+
+Routing adds 0.45 to 0.65 ns to the estimated latency at the slow corner, and
+not evenly. The spine wires carry about 20% more capacitance once routed than
+the placement estimate gives them, and a third of it is coupling. Some tree
+nets grow more where the router detours round crowded ground.
 
 Limits
 ------
@@ -94,7 +145,8 @@ late clock arrivals, derates included. It fails where a limit is missed.
      - 0.6 ns
 
 The constraints set no clock-path transition limit, so the report records the
-largest slew at a register clock pin without judging it.
+largest slew at a register clock pin without judging it. Sign-off holds it to
+150 ps at the typical corner.
 
 Measured
 --------
@@ -111,39 +163,38 @@ Final layout, extracted wires, in ns. Skew is the spread of the arrivals.
      - ``hclk``
      - capture, hand-over, output skew
    * - ``func10g``, slow
-     - 5.062 to 5.696 (0.634)
-     - 5.170 to 5.702 (0.531)
-     - 5.476 to 5.702 (0.225)
-     - 5.178 to 5.187
-     - 0.489, 0.467, 0.531
+     - 4.133 to 4.666 (0.533)
+     - 4.251 to 4.637 (0.386)
+     - 4.251 to 4.427 (0.176)
+     - 4.219 to 4.225
+     - 0.325, 0.299, 0.250
    * - ``func10g``, fast
-     - 1.855 to 2.083 (0.228)
-     - 1.901 to 2.077 (0.175)
-     - 1.989 to 2.065 (0.076)
-     - 1.980 to 1.985
-     - 0.175, 0.116, 0.163
+     - 1.510 to 1.749 (0.239)
+     - 1.569 to 1.755 (0.186)
+     - 1.569 to 1.661 (0.092)
+     - 1.601 to 1.604
+     - 0.191, 0.130, 0.137
    * - ``func5g``, slow
-     - 5.062 to 5.696 (0.634)
-     - 5.170 to 5.753 (0.583)
-     - 5.528 to 5.753 (0.225)
-     - 5.178 to 5.187
-     - 0.489, 0.467, 0.583
+     - 4.133 to 4.666 (0.533)
+     - 4.330 to 4.637 (0.307)
+     - 4.359 to 4.535 (0.176)
+     - 4.219 to 4.225
+     - 0.325, 0.299, 0.205
    * - ``func5g``, fast
-     - 1.855 to 2.083 (0.228)
-     - 1.901 to 2.087 (0.185)
-     - 2.011 to 2.087 (0.076)
-     - 1.980 to 1.985
-     - 0.175, 0.116, 0.185
+     - 1.510 to 1.749 (0.239)
+     - 1.610 to 1.755 (0.145)
+     - 1.610 to 1.702 (0.092)
+     - 1.601 to 1.604
+     - 0.191, 0.130, 0.096
 
-In ``shift`` the registers are clocked from 5.159 to 5.851 ns (0.692) at the
-slow corner and from 1.890 to 2.122 ns (0.232) at the fast one.
+In ``shift`` the registers are clocked from 4.396 to 4.929 ns (0.533) at the
+slow corner and from 1.611 to 1.856 ns (0.245) at the fast one.
 
-At the fast corner every limit is met. At the slow corner the insertion limit
-is missed by up to 1.36 ns, and the skew limit by 0.03 ns in ``core_clk`` and
-by 0.09 ns in ``shift``. The spine trunks carry about 0.2 fF/um once routed, so
-each pitch costs about 0.6 ns at the slow corner, and the east regions' trees
-add about 1.8 ns below the trunk. The placed estimates balanced the trees to
-5.04 ns within 0.3 ns. The extracted wires spread them by a further 0.4 ns.
-Reaching 4.0 ns needs a faster trunk or shallower trees in the east regions.
-The ``bc_clk`` paths into the switch enables, which have half a ``bc2x_clk``
-period less the tree's latency, miss setup by 1.22 ns at this latency.
+Every skew limit is met in every mode at both corners, and every limit is met at
+the fast corner. At the slow corner the insertion limit is missed by 0.17 ns in
+``func10g`` and ``func5g`` (``core_clk`` and ``bc_clk``, and ``fmt_clk`` in
+``func5g`` by 0.04 ns), and by 0.43 ns in ``shift``, which adds the scan clock's
+port buffer. The trees are balanced to the latest point on placed wires, and
+routing then adds 0.45 to 0.65 ns. Sign-off reads 119 ps of clock slew at the
+typical corner (limit 150) and every port register within 0.31 ns of its
+clock's mean.

@@ -61,14 +61,30 @@ SCAN_CHAINS = 16
 # placement
 PLACE_DENSITY = 0.40
 MAX_FANOUT = 20
+# room between the serializer's output registers, which sit above their pins
+# and a little beyond them on each side
+PORT_REGISTER_GAP = 6
+PORT_REGISTER_MARGIN = 100
+# port buffers stay as placed, so they are sized for the output load and wire
+PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_4
 
 # clock trees
 FAST_LIB = $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-CTS_TARGET = 4.0
+TYPICAL_LIB = $(SC_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+CTS_TARGET = 3.5
 CTS_SPINE_PITCH = 1000
+CTS_REGIONS_PER_STAGE = 2
+CTS_MIN_TAP_SINKS = 3
 CTS_SPINE_SPREAD = 20
-CTS_SPINE_CELL = sky130_fd_sc_hd__clkbuf_16
-CTS_TAP_CELL = sky130_fd_sc_hd__clkbuf_16
+CTS_SPINE_LEAD_CELL = sky130_fd_sc_hd__clkinv_4
+CTS_SPINE_CELL = sky130_fd_sc_hd__clkinv_16
+# register taps drive only the root buffer of their tree, which stands beside
+# them; gate taps drive their gates
+CTS_TAP_CELL = sky130_fd_sc_hd__clkbuf_4
+CTS_TAP_INVERTER = sky130_fd_sc_hd__clkinv_2
+CTS_GATE_TAP_CELL = sky130_fd_sc_hd__clkbuf_16
+CTS_GATE_TAP_INVERTER = sky130_fd_sc_hd__clkinv_8
+CTS_ENABLE_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
 CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
@@ -85,12 +101,19 @@ CLOCK_SKEW_LIMIT = 0.6
 REPAIR_DONT_USE = $(DONT_USE) sky130_fd_sc_hd__probec_*
 SETUP_MARGIN = 0.05
 HOLD_MARGIN = 0.1
+# on the global routes only new misses are mended, and the rows are fuller
+ROUTE_HOLD_MARGIN = 0.05
+# percent of each slew and capacitance limit kept for the routes to come
+SLEW_MARGIN = 20
+CAP_MARGIN = 20
 
 # routing
 CLOCK_MIN_ROUTING_LAYER = met3
 CLOCK_MAX_ROUTING_LAYER = met4
 GLOBAL_ROUTE_ADJUSTMENTS =
 DIODE_CELL = sky130_fd_sc_hd__diode_2
+# percent below the antenna ratios that the routed repair aims at
+ANTENNA_MARGIN = 50
 DETAIL_ROUTE_ITERATIONS = 64
 
 # fill and final files

@@ -50,3 +50,23 @@ standard-cell area.
      - not run
      - 39,465, 397,974
      - `Placement with channel blockages <r03_placement.rst>`_
+   * - r04
+     - 141d645, working tree
+     - routed, sign-off slack, limits and clocks
+     - -0.453 (bc2x_clk)
+     - -0.468
+     - -0.049 (ff)
+     - 0
+     - not kept
+     - not kept
+     - `Clock nets with their wires, and an inverter spine <r04_clock_spine.rst>`_
+   * - r05
+     - 141d645, working tree
+     - routed, sign-off slack, limits, clocks, placement, routing, antenna
+     - +0.057 (core_clk)
+     - 0
+     - +0.063 (shift, ff)
+     - 0
+     - 0
+     - 75,023 and 709,363 placed
+     - `Three-corner repair, antennas and a repair on the routed wires <r05_routed_closure.rst>`_

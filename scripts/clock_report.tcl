@@ -74,7 +74,7 @@ proc clock_pin_of {pin} {
 }
 
 # the switch enables are clocked at the switch inputs, ahead of every tree;
-# they are found behind the hold gates, through any buffers
+# they are found behind the hold gates, through any single-input cells
 set enables {}
 foreach {gate pin} {u_clocks.u_fmt_bc_hold A u_clocks.u_fmt_bc2x_hold B} {
   set iterm [[$block findInst $gate] findITerm $pin]
@@ -85,10 +85,20 @@ foreach {gate pin} {u_clocks.u_fmt_bc_hold A u_clocks.u_fmt_bc2x_hold B} {
         set driver [$other getInst]
       }
     }
-    if {$driver eq "" || ![regexp {__(buf|clkbuf|dlygate4sd\d)_} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || [$driver findITerm CLK] ne "NULL"} {
       break
     }
-    set iterm [$driver findITerm A]
+    # repair leaves buffers, delay cells and inverter pairs on the way
+    set inputs {}
+    foreach other [$driver getITerms] {
+      if {[$other isInputSignal]} {
+        lappend inputs $other
+      }
+    }
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set iterm [lindex $inputs 0]
   }
   if {$driver eq "" || [$driver findITerm CLK] eq "NULL"} {
     error "clock_report: no enable flop behind $gate/$pin"

@@ -1,5 +1,8 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
-load_timing func10g
+# the trees are balanced in func5g, which runs fmt_clk on the switch's bc_clk
+# leg as shift does; that leg is the later one, since its multiplexer also
+# drives the bc_clk spine
+load_timing func5g
 
 set_dont_use $::env(REPAIR_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -21,7 +24,7 @@ proc center {inst} {
 
 proc region_of {inst} {
   set region [expr {round(([lindex [center $inst] 0] - $::west) / $::pitch)}]
-  return [expr {max(0, min($::spine_count - 1, $region))}]
+  return [expr {max(0, min($::region_count - 1, $region))}]
 }
 
 # the bands between and beside the macro rows, which each get their own taps
@@ -52,7 +55,9 @@ proc output_net {inst} {
   error "cts: [plain_name $inst] drives no net"
 }
 
-# a new cell between a driver net and a new net, placed near x y
+# a new cell between a driver net and a new net, placed near x y. The net
+# takes a name of its own, because parasitic readers take NAME:N for a pin of
+# a cell called NAME and drop the wire.
 proc add_cell {name master input x y} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   if {$inst eq "NULL"} {
@@ -61,10 +66,18 @@ proc add_cell {name master input x y} {
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
-  [$inst findITerm X] connect $output
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
   return $inst
+}
+
+proc inverting {inst} {
+  return [regexp {__(clk)?inv_} [[$inst getMaster] getName]]
 }
 
 proc move_loads {iterms net} {
@@ -82,6 +95,36 @@ proc loads_of {net} {
     }
   }
   return $loads
+}
+
+# groups of fewer registers than a tree is worth join the nearest group of the
+# same kind; a lone register on a tap of its own is reached by one long wire
+proc merge_small {groups_name} {
+  upvar 1 $groups_name groups
+  set least $::env(CTS_MIN_TAP_SINKS)
+  foreach key [lsort [array names groups]] {
+    if {![info exists groups($key)] || [llength $groups($key)] >= $least} {
+      continue
+    }
+    lassign [split $key ,] region band
+    set best ""
+    foreach other [array names groups] {
+      lassign [split $other ,] other_region other_band
+      if {$other eq $key || $other_band ne $band} {
+        continue
+      }
+      set distance [expr {abs($other_region - $region)}]
+      if {$best eq "" || $distance < $best_distance ||
+          ($distance == $best_distance && [llength $groups($other)] > [llength $groups($best)])} {
+        set best $other
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} {
+      lappend groups($best) {*}$groups($key)
+      unset groups($key)
+    }
+  }
 }
 
 # middle band between the macro rows, where the spines run
@@ -105,10 +148,13 @@ array set spine_y [list core [expr {$middle + $spread}] bc $middle fmt [expr {$m
 # test multiplexers and the fmt switch at the west end, next to the clock pins
 set west [lindex [center [instance u_clocks.u_core_tmux]] 0]
 
-# spine buffers from the west end to half a pitch short of the east core edge
+# regions from the west end to half a region short of the east core edge; a
+# spine stage stands at every few regions, since a stage drives a longer wire
+# well but a tree spreads badly over a wide region
 set core_right [microns [[$block getCoreArea] xMax]]
-set spine_count [expr {max(1, round(($core_right - $west) / $::env(CTS_SPINE_PITCH)))}]
-set pitch [expr {($core_right - $west) / ($spine_count - 0.5)}]
+set per_stage $::env(CTS_REGIONS_PER_STAGE)
+set region_count [expr {max(1, round(($core_right - $west) * $per_stage / $::env(CTS_SPINE_PITCH)))}]
+set pitch [expr {($core_right - $west) / ($region_count - 0.5)}]
 set switch_y [lindex [center [instance u_clocks.u_bc_tmux]] 1]
 proc driver_of {iterm} {
   foreach other [[$iterm getNet] getITerms] {
@@ -158,6 +204,17 @@ set roots(bc) [output_net [instance u_clocks.u_bc_tmux]]
 set roots(fmt) [output_net [instance u_clocks.u_fmt_or]]
 set roots(hclk) [output_net [instance u_clocks.u_hclk_tmux]]
 
+# scan_clk reaches all five multiplexers through its port buffer, which the
+# functional modes see as data and size for data
+set scan_driver [driver_of [[instance u_clocks.u_core_tmux] findITerm A1]]
+if {[regexp {__(buf|clkbuf)_} [[$scan_driver getMaster] getName]]} {
+  $scan_driver setDoNotTouch 0
+  $scan_driver swapMaster [$db findMaster $::env(CTS_ROOT_BUFFER)]
+  lassign [center [instance u_clocks.u_core_tmux]] x y
+  $scan_driver setLocation [dbu [expr {$x - 8}]] [dbu $y]
+  $scan_driver setDoNotTouch 1
+}
+
 # gates whose registers lie in several regions get a copy in each
 set gate_copies 0
 foreach gate $gates {
@@ -166,6 +223,7 @@ foreach gate $gates {
   foreach iterm [loads_of $gated] {
     lappend group([region_of [$iterm getInst]]) $iterm
   }
+  merge_small group
   set keep ""
   foreach region [array names group] {
     if {$keep eq "" || [llength $group($region)] > [llength $group($keep)]} {
@@ -203,8 +261,53 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# spines: the first buffer beside the multiplexer or switch, then one every
-# pitch to the east, each feeding the next and its region's register and gate taps
+# registers that drive an output port, through buffers only
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set register [port_register $bterm]
+    if {$register ne ""} {
+      lappend port_registers $register
+    }
+  }
+}
+set port_registers [lsort -unique $port_registers]
+
+# spines: the first stage beside the multiplexer or switch, then one every few
+# regions to the east, each feeding the next and the register and gate taps of
+# its regions. Inverters carry the trunk, since they are twice as fast as
+# buffers at this load, and a tap on an inverted stretch is an inverter, so
+# that every tap gives the true clock.
+set tap_inverter $::env(CTS_TAP_INVERTER)
 set tap_nets {}
 set pad_points {}
 set spine_nets {}
@@ -223,7 +326,11 @@ foreach clock {core bc fmt} {
     if {[lsearch -exact $gates $inst] >= 0} {
       lappend region_gates($region) $iterm
     } else {
-      lappend registers($region,[band_of $inst]) $iterm
+      if {[lsearch -exact $::port_registers $inst] >= 0} {
+        lappend registers($region,port) $iterm
+      } else {
+        lappend registers($region,[band_of $inst]) $iterm
+      }
     }
   }
   # copied gates hang on the original's clock
@@ -236,6 +343,7 @@ foreach clock {core bc fmt} {
       }
     }
   }
+  merge_small registers
   set regions [array names region_gates]
   foreach key [array names registers] {
     lappend regions [lindex [split $key ,] 0]
@@ -247,34 +355,43 @@ foreach clock {core bc fmt} {
       lassign [center [$iterm getInst]] root_x root_y
     }
   }
-  # the first buffer drives the west region and the first pitch; further
-  # east each region's taps hang on the trunk where it arrives, beside the
-  # buffer that carries it on
-  lappend spine_nets [$root getName]
-  set buffer [add_cell clock_${clock}_spine0 $spine_cell $root [expr {$root_x + 8}] $root_y]
+  # a small lead cell keeps the multiplexer's load light, so that its edge
+  # stays sharp and the bc_clk leg of the switch is as fast as the bc2x_clk
+  # leg; the first spine stage drives the west region and the first pitch,
+  # and further east each region's taps hang on the trunk where it arrives,
+  # beside the stage that carries it on
+  set lead [add_cell clock_${clock}_lead $::env(CTS_SPINE_LEAD_CELL) $root [expr {$root_x + 6}] $root_y]
+  lappend fixed $lead
+  lappend spine_nets [[output_net $lead] getName]
+  set buffer [add_cell clock_${clock}_spine0 $spine_cell [output_net $lead] [expr {$root_x + 12}] $root_y]
   lappend fixed $buffer
   set trunk [output_net $buffer]
+  set positive [expr {[inverting $lead] == [inverting $buffer]}]
   for {set region 0} {$region <= $last} {incr region} {
     lappend spine_nets [$trunk getName]
     set x [expr {max($west + 30, $west + $region * $pitch)}]
     set next $trunk
-    if {$region > 0 && $region < $last} {
+    set next_positive $positive
+    if {$region > 0 && $region < $last && $region % $per_stage == 0} {
       set buffer [add_cell clock_${clock}_spine$region $spine_cell $trunk $x $spine_y($clock)]
       lappend fixed $buffer
       set next [output_net $buffer]
+      set next_positive [expr {$positive != [inverting $buffer]}]
     }
-    foreach band {south middle north} offset {-6 -3 0} {
+    set node_cell [expr {$positive ? $tap_cell : $tap_inverter}]
+    foreach band {south middle north port} offset {-6 -3 0 -9} {
       if {![info exists registers($region,$band)]} {
         continue
       }
-      set tap [add_cell clock_${clock}_tap${region}_$band $tap_cell $trunk [expr {$x + 12}] [expr {$spine_y($clock) + 3 * $offset}]]
+      set tap [add_cell clock_${clock}_tap${region}_$band $node_cell $trunk [expr {$x + 12}] [expr {$spine_y($clock) + 3 * $offset}]]
       move_loads $registers($region,$band) [output_net $tap]
       lappend tap_nets [[output_net $tap] getName]
       lappend pad_points [list $clock [$tap getName] [$tap findITerm A]]
       lappend fixed $tap
     }
     if {[info exists region_gates($region)]} {
-      set tap [add_cell clock_${clock}_gates$region $tap_cell $trunk [expr {$x + 12}] [expr {$spine_y($clock) + 6}]]
+      set gate_cell [expr {$positive ? $::env(CTS_GATE_TAP_CELL) : $::env(CTS_GATE_TAP_INVERTER)}]
+      set tap [add_cell clock_${clock}_gates$region $gate_cell $trunk [expr {$x + 12}] [expr {$spine_y($clock) + 6}]]
       # gates sit beside their tap, so that their own trees start at the spine
       set count 0
       foreach iterm $region_gates($region) {
@@ -289,11 +406,12 @@ foreach clock {core bc fmt} {
         }
         incr count
       }
-      lappend tap_nets [[output_net $tap] getName]
+      # the tap drives its gates itself, one stage fewer than a tree of its own
       lappend pad_points [list $clock [$tap getName] [$tap findITerm A]]
       lappend fixed $tap
     }
     set trunk $next
+    set positive $next_positive
   }
   set spine_nets [lsort -unique $spine_nets]
 }
@@ -308,6 +426,18 @@ lappend tap_nets [[output_net $buffer] getName]
 lappend pad_points [list hclk [$buffer getName] [$buffer findITerm A]]
 lappend fixed $buffer
 
+# the enables take their leg's falling edge behind a delay cell, so that the
+# bc_clk registers that feed them, clocked at the end of the tree, meet setup;
+# their change still lands well inside the leg's low phase
+foreach enable [list $enable_bc $enable_bc2x] name {bc bc2x} {
+  set iterm [$enable findITerm CLK]
+  lassign [center $enable] x y
+  set delay [add_cell clock_enable_delay_$name $::env(CTS_ENABLE_DELAY_CELL) [$iterm getNet] $x [expr {$y + 3}]]
+  $iterm disconnect
+  $iterm connect [output_net $delay]
+  lappend fixed $delay
+}
+
 set gated_nets {}
 foreach gate $gates {
   lappend gated_nets [[output_net $gate] getName]
@@ -320,8 +450,9 @@ foreach inst $fixed {
   $inst setPlacementStatus FIRM
 }
 
-# wide rule on the spines
-create_ndr -name clock_spine -width *2 -spacing *2
+# wide rule on the spines, with room on each side, since coupling is over a
+# third of a spine's load
+create_ndr -name clock_spine -width *2 -spacing *3
 foreach net $spine_nets {
   assign_ndr -ndr clock_spine -net $net
 }
@@ -330,6 +461,31 @@ foreach net $spine_nets {
 clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] \
   -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -apply_ndr none {*}$::env(CTS_TOOL_ARGS)
 set_propagated_clock [all_clocks]
+
+# the root of each tree stands beside the tap or gate that drives it, so that
+# the small driver sees a short wire and the root buffer drives the long ones
+foreach net_name [concat $tap_nets $gated_nets] {
+  set net [$block findNet $net_name]
+  set loads [loads_of $net]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root_buffer [[lindex $loads 0] getInst]
+  if {![regexp {__clkbuf_} [[$root_buffer getMaster] getName]]} {
+    continue
+  }
+  # a root that also clocks registers itself stays where the tree put it
+  set below_root [loads_of [output_net $root_buffer]]
+  if {[llength [lsearch -all -inline -not -regexp [lmap iterm $below_root {[[$iterm getInst] getMaster] getName}] {__clkbuf_}]] > 0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [center [$iterm getInst]] x y
+    }
+  }
+  $root_buffer setLocation [dbu [expr {$x + 4}]] [dbu $y]
+}
 detailed_placement
 
 # clock pins below a net, through the tree's buffers
@@ -339,7 +495,7 @@ proc pins_below {net} {
   while {[llength $pending] > 0} {
     set pending [lassign $pending iterm]
     set inst [$iterm getInst]
-    if {[regexp {__(clkbuf|clkdlybuf4s\d+)_} [[$inst getMaster] getName]]} {
+    if {[regexp {__(clkbuf|clkinv|clkdlybuf4s\d+)_} [[$inst getMaster] getName]]} {
       lappend pending {*}[loads_of [output_net $inst]]
     } else {
       lappend found $iterm
@@ -422,8 +578,9 @@ foreach point $pad_points {
   if {[info exists gates_below($name)]} {
     continue
   }
-  if {$::target - [need $name] > $natural} {
-    set natural [expr {$::target - [need $name]}]
+  set unpadded($name) [expr {$::target - [need $name]}]
+  if {$unpadded($name) > $natural} {
+    set natural $unpadded($name)
     set latest_point $name
   }
 }
@@ -495,7 +652,7 @@ while {[llength $pending] > 0} {
   incr clock_nets
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
-    if {[regexp {__(clkbuf|clkdlybuf4s\d+|sdlclkp)_} [[$inst getMaster] getName]]} {
+    if {[regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|sdlclkp)_} [[$inst getMaster] getName]]} {
       lappend pending [output_net $inst]
     }
   }
@@ -521,7 +678,7 @@ foreach point $pad_points {
   if {[info exists gates_below($name)]} {
     puts $file [format "point %-60s gates %4d pads %2d need_ns %7.3f" [string map {\\ {}} $name] [llength $gates_below($name)] [llength $pads($name)] [need $name]]
   } else {
-    puts $file [format "point %-60s sinks %4d pads %2d need_ns %7.3f" [string map {\\ {}} $name] [llength $below($name)] [llength $pads($name)] [need $name]]
+    puts $file [format "point %-60s sinks %4d pads %2d unpadded_ns %6.3f need_ns %7.3f" [string map {\\ {}} $name] [llength $below($name)] [llength $pads($name)] $unpadded($name) [need $name]]
   }
 }
 close $file

@@ -14,9 +14,12 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 
-# diodes and bridges against antenna violations, with a margin below the ratios
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
-check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
+# limits again on the routes, whose detours the placement did not see
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+global_route -end_incremental
 
 estimate_parasitics -global_routing
 set file [open $::env(STAGE_DIR)/slack.rpt w]

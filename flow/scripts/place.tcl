@@ -4,8 +4,103 @@ load_timing func10g
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# serializer output registers in a block above their pins, held while the
+# rest is placed, so that one tap clocks them all and their wires stay short
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set serializer {}
+set pin_left 1e9
+set pin_right -1e9
+foreach bterm [$block getBTerms] {
+  if {![string match ser_* [$bterm getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set pin_left [expr {min($pin_left, $pin_x)}]
+  set pin_right [expr {max($pin_right, $pin_x)}]
+  set register [port_register $bterm]
+  if {$register eq ""} {
+    error "place: no register behind [$bterm getName]"
+  }
+  lappend serializer [list $pin_x $register]
+}
+if {[llength $serializer] == 0} {
+  error "place: no serializer outputs"
+}
+
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [list [microns [[$row getBBox] yMin]] [$row getOrient]]
+}
+set rows [lsort -real -index 0 $rows]
+set gap $::env(PORT_REGISTER_GAP)
+set block_left [expr {$pin_left - $::env(PORT_REGISTER_MARGIN)}]
+set block_right [expr {$pin_right + $::env(PORT_REGISTER_MARGIN)}]
+set row_index 0
+set x $block_left
+foreach entry [lsort -real -index 0 $serializer] {
+  set register [lindex $entry 1]
+  set width [microns [[$register getMaster] getWidth]]
+  if {$x + $width > $block_right} {
+    set x $block_left
+    incr row_index
+  }
+  lassign [lindex $rows $row_index] y orient
+  $register setOrient $orient
+  $register setLocation [dbu [expr {round($x / $site_width) * $site_width}]] [dbu $y]
+  $register setPlacementStatus PLACED
+  set x [expr {$x + $width + $gap}]
+}
+# legal places clear of the taps, then held
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach entry $serializer {
+  [lindex $entry 1] setPlacementStatus FIRM
+}
+
 # the stitch added nets between placed flops
 global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# a buffer at every port that switches, kept through later repairs; the scan
+# ports are constant in this mode, so their case is lifted for a moment
+unset_case_analysis [get_ports {scan_in[*] scan_en scan_mode}]
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+load_timing func10g
+foreach bterm [$block getBTerms] {
+  set iterms [[$bterm getNet] getITerms]
+  if {[llength $iterms] == 1 && [regexp {__buf_} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    set_dont_touch [get_cells [string map {\\ {}} [[[lindex $iterms 0] getInst] getName]]]
+  }
+}
 
 # a fanout limit gives scan_en and the chain nets their buffer trees
 set_max_fanout $::env(MAX_FANOUT) [current_design]
@@ -18,6 +113,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach entry $serializer {
+  [lindex $entry 1] setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 report_design_area > $::env(STAGE_DIR)/area.rpt

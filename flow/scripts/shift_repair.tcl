@@ -7,12 +7,14 @@ load_timing shift
 
 set_dont_use $::env(REPAIR_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-estimate_parasitics -placement
 
-# scan_en is held in every mode, so its buffer tree, which the clock gates'
-# copies have stretched, is repaired with the constant lifted for a moment
-unset_case_analysis [get_ports scan_en]
-repair_design
+# scan_en and scan_mode are held in every mode, so their buffer trees, which
+# the clock gates' copies have stretched, are repaired with the constants
+# lifted for a moment. Estimates leave constant nets out, so they are made
+# after the lift.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 load_timing shift
 estimate_parasitics -placement
 
