@@ -227,6 +227,7 @@ module tpp_lane (
   logic [8:0]  pedestal_port1_address;
   logic [31:0] pedestal_port0_wdata;
   logic [31:0] pedestal_port1_rdata;
+  logic [31:0] average_table_word;
 
   assign average_port0_enable   = acc_avg | write_update;
   assign average_port0_write    = acc_write | ~acc_avg;
@@ -234,7 +235,7 @@ module tpp_lane (
   assign average_port0_wdata    = acc_avg ? acc_wdata : new_average;
   assign pedestal_port1_enable  = acc_ped_read | pedestal_read;
   assign pedestal_port1_address = acc_ped_read ? acc_addr : read_address;
-  assign pedestal_port0_wdata   = acc_refresh ? acc_rdata : acc_wdata;
+  assign pedestal_port0_wdata   = acc_refresh ? average_table_word : acc_wdata;
 
   tpp_sram_512x32 u_avg_ram (
     .clk       (clk_core),
@@ -270,24 +271,36 @@ module tpp_lane (
   end
 
   // table access
-  logic table_average_read;
-  logic table_pedestal_read;
+  // each memory's table read has its own register beside the macro, so that
+  // the half-cycle read path never crosses the middle band; the choice
+  // between them is made after the registers
+  logic        table_average_read;
+  logic        table_pedestal_read;
+  logic        pedestal_last;
+  logic [31:0] pedestal_table_word;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       table_average_read  <= 1'b0;
       table_pedestal_read <= 1'b0;
-      acc_rdata           <= '0;
+      pedestal_last       <= 1'b0;
+      average_table_word  <= '0;
+      pedestal_table_word <= '0;
     end else begin
       table_average_read  <= acc_avg & ~acc_write;
       table_pedestal_read <= acc_ped_read;
       if (table_average_read) begin
-        acc_rdata <= average_port0_rdata;
-      end else if (table_pedestal_read) begin
-        acc_rdata <= pedestal_port1_rdata;
+        average_table_word <= average_port0_rdata;
+        pedestal_last      <= 1'b0;
+      end
+      if (table_pedestal_read) begin
+        pedestal_table_word <= pedestal_port1_rdata;
+        pedestal_last       <= 1'b1;
       end
     end
   end
+
+  assign acc_rdata = pedestal_last ? pedestal_table_word : average_table_word;
 
   // peak finder
   logic [1:0]           peak_enable;
