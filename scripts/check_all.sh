@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# runs every check of the project in order; a failed step does not stop the
+# ones after it, and the exit status is non-zero if any step failed
+set -u
+cd "$(dirname "$0")/.."
+
+mkdir -p build/check
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=build/check/$name.log
+  local start=$(date +%s)
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($(( $(date +%s) - start )) s)"
+    grep -h '^SIGNOFF' "$log" | tail -n 1 | sed 's/^/    /'
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($(( $(date +%s) - start )) s), log $log:"
+    tail -n 30 "$log" | sed 's/^/    /'
+  fi
+}
+
+# the last stage that the flow reaches, and whose netlist is checked
+flow_stage=${FLOW_STAGE:-place}
+
+step function signoff run signoff/kingaroy_tpp.toml -j 8 --only lock,design,bench,mutants --out build/check/function
+step flow make $flow_stage
+step floorplan make check_floorplan
+step floorplan_bad_inputs make check_floorplan_bad
+step early make early
+step netlist_checks make checks CHECK_STAGE=$flow_stage
+step netlist_checks_bad_inputs make checks_bad
+
+echo "${passed} passed, ${failed} failed"
+[ "$failed" -eq 0 ]
