@@ -51,7 +51,7 @@ standard-cell area.
      - 39,465, 397,974
      - `Placement with channel blockages <r03_placement.rst>`_
    * - r04
-     - 141d645, working tree
+     - 9839565 (committed after the run)
      - routed, sign-off slack, limits and clocks
      - -0.453 (bc2x_clk)
      - -0.468
@@ -61,7 +61,7 @@ standard-cell area.
      - not kept
      - `Clock nets with their wires, and an inverter spine <r04_clock_spine.rst>`_
    * - r05
-     - 141d645, working tree
+     - 9839565 (committed after the run)
      - routed, sign-off slack, limits, clocks, placement, routing, antenna
      - +0.057 (core_clk)
      - 0
@@ -70,3 +70,13 @@ standard-cell area.
      - 0
      - 75,023 and 709,363 placed
      - `Three-corner repair, antennas and a repair on the routed wires <r05_routed_closure.rst>`_
+   * - s01
+     - 2e1663c
+     - whole sign-off run
+     - +0.188 (ss)
+     - 0
+     - +0.043 (shift, ff)
+     - 0
+     - 0 (KLayout: 6 npc.2)
+     - 39,379, 710,649 placed
+     - `First whole sign-off run <s01_signoff.rst>`_
