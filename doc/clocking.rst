@@ -17,6 +17,10 @@ Spines
 
 Each spine starts with a small lead inverter beside its multiplexer (for
 ``fmt_clk``, beside ``u_fmt_or``), so that the multiplexer drives a light load.
+The test multiplexers are sized up from the RTL's ``mux2_2`` to ``mux2_8`` in
+the layout, which at the slow corner brings the first spine stage 0.07 ns
+sooner on ``core_clk`` and 0.15 ns sooner on ``bc_clk``, whose multiplexer
+also drives the switch leg.
 The lead drives the first spine stage, which carries the trunk up to the middle
 band and east. The strip is cut into regions, and a spine stage stands at every
 second region boundary, where it carries the trunk on. Inverters are used
@@ -33,6 +37,8 @@ true clock.
 
    * - Item
      - Value
+   * - test multiplexers
+     - ``mux2_8`` (``mux2_2`` in the RTL)
    * - lead and spine stages
      - ``clkinv_4``, then ``clkinv_16``
    * - regions
@@ -109,16 +115,20 @@ gate then the rest. A cell that overshoots is taken out and a smaller one tried.
 
 The target is 3.5 ns. Where a point reaches its registers later than that, the
 latest one sets the common latency instead, so that the trees stay balanced.
-In the current layout the trees are balanced to 4.19 ns, set by the 14
-registers of the ``core_clk`` north tap in region 7, with 215 pad cells and 41
-gate copies. The next latest point reaches its registers at 3.99 ns. The tree
+In the current layout the trees are balanced to 3.98 ns, set by the 78
+registers below the lane 4 history gate at the east end, with 242 pad cells
+and 49 gate copies. The next latest point reaches its registers at 3.93 ns, and
+every point east of region 6 lies within 0.2 ns of the latest: the spine's
+length sets the latency, about 0.4 ns for each stage. The tree
 as built is listed in ``build/flow/cts/clock_tree.rpt`` (cells, pad counts, and
 for each point its latency before padding and the remaining difference).
 
-Routing adds 0.45 to 0.65 ns to the estimated latency at the slow corner, and
-not evenly. The spine wires carry about 20% more capacitance once routed than
-the placement estimate gives them, and a third of it is coupling. Some tree
-nets grow more where the router detours round crowded ground.
+Routing moves the arrivals by -0.08 to +0.51 ns from the balance at the slow
+corner, and not evenly. The spine wires carry more capacitance once routed
+than the placement estimate gives them, and a third of it is coupling. The
+roots of trees whose registers lie in the far bands drive up to 1.4 mm of
+routed wire, and some tree nets grow more where the router detours round
+crowded ground.
 
 Limits
 ------
@@ -163,38 +173,35 @@ Final layout, extracted wires, in ns. Skew is the spread of the arrivals.
      - ``hclk``
      - capture, hand-over, output skew
    * - ``func10g``, slow
-     - 4.133 to 4.666 (0.533)
-     - 4.251 to 4.637 (0.386)
-     - 4.251 to 4.427 (0.176)
-     - 4.219 to 4.225
-     - 0.325, 0.299, 0.250
+     - 3.917 to 4.430 (0.513)
+     - 4.001 to 4.357 (0.356)
+     - 4.121 to 4.263 (0.142)
+     - 3.949 to 3.960
+     - 0.414, 0.309, 0.236
    * - ``func10g``, fast
-     - 1.510 to 1.749 (0.239)
-     - 1.569 to 1.755 (0.186)
-     - 1.569 to 1.661 (0.092)
-     - 1.601 to 1.604
-     - 0.191, 0.130, 0.137
+     - 1.431 to 1.689 (0.258)
+     - 1.510 to 1.663 (0.153)
+     - 1.520 to 1.587 (0.066)
+     - 1.516 to 1.520
+     - 0.189, 0.162, 0.142
    * - ``func5g``, slow
-     - 4.133 to 4.666 (0.533)
-     - 4.330 to 4.637 (0.307)
-     - 4.359 to 4.535 (0.176)
-     - 4.219 to 4.225
-     - 0.325, 0.299, 0.205
+     - 3.917 to 4.430 (0.513)
+     - 4.001 to 4.357 (0.356)
+     - 4.175 to 4.316 (0.142)
+     - 3.949 to 3.960
+     - 0.414, 0.309, 0.183
    * - ``func5g``, fast
-     - 1.510 to 1.749 (0.239)
-     - 1.610 to 1.755 (0.145)
-     - 1.610 to 1.702 (0.092)
-     - 1.601 to 1.604
-     - 0.191, 0.130, 0.096
+     - 1.431 to 1.689 (0.258)
+     - 1.510 to 1.663 (0.153)
+     - 1.541 to 1.607 (0.066)
+     - 1.516 to 1.520
+     - 0.189, 0.162, 0.122
 
-In ``shift`` the registers are clocked from 4.396 to 4.929 ns (0.533) at the
-slow corner and from 1.611 to 1.856 ns (0.245) at the fast one.
+In ``shift`` the registers are clocked from 4.172 to 4.685 ns (0.513) at the
+slow corner and from 1.529 to 1.787 ns (0.258) at the fast one.
 
-Every skew limit is met in every mode at both corners, and every limit is met at
-the fast corner. At the slow corner the insertion limit is missed by 0.17 ns in
-``func10g`` and ``func5g`` (``core_clk`` and ``bc_clk``, and ``fmt_clk`` in
-``func5g`` by 0.04 ns), and by 0.43 ns in ``shift``, which adds the scan clock's
-port buffer. The trees are balanced to the latest point on placed wires, and
-routing then adds 0.45 to 0.65 ns. Sign-off reads 119 ps of clock slew at the
-typical corner (limit 150) and every port register within 0.31 ns of its
-clock's mean.
+Every skew limit is met in every mode at both corners, and the insertion limit
+in the functional modes at both corners and in ``shift`` at the fast corner.
+In ``shift`` the insertion limit is missed by 0.18 ns at the slow
+corner: the scan clock passes its port buffer and the multiplexers on top of
+the trees' common latency (runs r06 and r07).

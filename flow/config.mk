@@ -1,6 +1,6 @@
 DESIGN = kingaroy_tpp
 LANES ?= 6
-THREADS ?= 8
+THREADS ?= 6
 
 # kit
 PDK_ROOT ?= /opt/pdk
@@ -59,6 +59,10 @@ TAP_DISTANCE = 14
 SCAN_CHAINS = 16
 
 # placement
+# conb_1 breaks npc.2 beside some neighbours, so it keeps a site free on each
+# side; and2_0 does the same beside o21ai_0, a32oi_1 and the small buffers,
+# but padding it too moved the lane 4 update loop 0.26 ns past setup (r07)
+PADDED_MASTERS = sky130_fd_sc_hd__conb_1
 PLACE_DENSITY = 0.40
 MAX_FANOUT = 20
 # room between the serializer's output registers, which sit above their pins
@@ -76,6 +80,9 @@ CTS_SPINE_PITCH = 1000
 CTS_REGIONS_PER_STAGE = 2
 CTS_MIN_TAP_SINKS = 3
 CTS_SPINE_SPREAD = 20
+# the test multiplexers, from the RTL's mux2_2: 0.07 to 0.15 ns sooner at the
+# slow corner on the core and bc_clk legs
+CTS_TEST_MUX_CELL = sky130_fd_sc_hd__mux2_8
 CTS_SPINE_LEAD_CELL = sky130_fd_sc_hd__clkinv_4
 CTS_SPINE_CELL = sky130_fd_sc_hd__clkinv_16
 # register taps drive only the root buffer of their tree, which stands beside
@@ -114,6 +121,9 @@ GLOBAL_ROUTE_ADJUSTMENTS =
 DIODE_CELL = sky130_fd_sc_hd__diode_2
 # percent below the antenna ratios that the routed repair aims at
 ANTENNA_MARGIN = 50
+# percent below the antenna ratios, read without the diodes' own area as
+# sign-off reads them, that nets with diodes are kept
+ANTENNA_SIGNOFF_MARGIN = 10
 DETAIL_ROUTE_ITERATIONS = 64
 
 # fill and final files

@@ -80,3 +80,23 @@ standard-cell area.
      - 0 (KLayout: 6 npc.2)
      - 39,379, 710,649 placed
      - `First whole sign-off run <s01_signoff.rst>`_
+   * - r06
+     - f00c712, working tree
+     - routed, sign-off slack, limits, clocks, placement, routing, antenna
+     - -0.109 (core_clk)
+     - -0.655
+     - not read
+     - 0
+     - 0
+     - not read
+     - `Antennas as sign-off reads them, scan enable slews, a stronger first clock stage <r06_routed_misses.rst>`_
+   * - r07
+     - working tree of s02
+     - routed, sign-off slack, limits, clocks, antenna
+     - met (v1), -0.256 (v2)
+     - 0 (v1)
+     - met
+     - 0
+     - 0
+     - 39,379 (unchanged netlist)
+     - `npc.2 beside and2_0, two placements compared <r07_npc_padding.rst>`_

@@ -6,7 +6,7 @@ load_timing func5g
 
 set_dont_use $::env(REPAIR_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_MASTERS) -left 1 -right 1
 
 set db [ord::get_db]
 set target $::env(CTS_TARGET)
@@ -203,6 +203,14 @@ set roots(core) [output_net [instance u_clocks.u_core_tmux]]
 set roots(bc) [output_net [instance u_clocks.u_bc_tmux]]
 set roots(fmt) [output_net [instance u_clocks.u_fmt_or]]
 set roots(hclk) [output_net [instance u_clocks.u_hclk_tmux]]
+
+# the test multiplexers are the first stage of every clock; a stronger cell
+# passes a sharper edge to the lead and the switch legs
+foreach name {bc core bc2x hclk} {
+  set mux [instance u_clocks.u_${name}_tmux]
+  $mux setDoNotTouch 0
+  $mux swapMaster [$db findMaster $::env(CTS_TEST_MUX_CELL)]
+}
 
 # scan_clk reaches all five multiplexers through its port buffer, which the
 # functional modes see as data and size for data

@@ -10,7 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach {layer adjustment} $::env(GLOBAL_ROUTE_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_MASTERS) -left 1 -right 1
 
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 

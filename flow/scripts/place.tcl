@@ -81,7 +81,7 @@ foreach entry [lsort -real -index 0 $serializer] {
   set x [expr {$x + $width + $gap}]
 }
 # legal places clear of the taps, then held
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_MASTERS) -left 1 -right 1
 detailed_placement
 foreach entry $serializer {
   [lindex $entry 1] setPlacementStatus FIRM
@@ -109,7 +109,7 @@ repair_design
 repair_timing -setup
 
 # conb_1 beside some cells breaks npc.2
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_MASTERS) -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

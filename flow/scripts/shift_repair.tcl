@@ -20,7 +20,7 @@ estimate_parasitics -placement
 
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $::env(PADDED_MASTERS) -left 1 -right 1
 detailed_placement
 check_placement -verbose
 
