@@ -91,7 +91,7 @@ standard-cell area.
      - not read
      - `Antennas as sign-off reads them, scan enable slews, a stronger first clock stage <r06_routed_misses.rst>`_
    * - r07
-     - working tree of s02
+     - ecd8a6d
      - routed, sign-off slack, limits, clocks, antenna
      - met (v1), -0.256 (v2)
      - 0 (v1)
@@ -100,3 +100,13 @@ standard-cell area.
      - 0
      - 39,379 (unchanged netlist)
      - `npc.2 beside and2_0, two placements compared <r07_npc_padding.rst>`_
+   * - s02
+     - ecd8a6d
+     - whole sign-off run
+     - +0.161 (ss)
+     - 0
+     - +0.041 (shift, ff)
+     - 0
+     - 0 (KLayout: 8 npc.2)
+     - 39,379, 703,931 placed
+     - `Whole sign-off run on the layout of r07 <s02_signoff.rst>`_

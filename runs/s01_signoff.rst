@@ -65,12 +65,11 @@ fed along their whole length as the chip's straps that cross the block.
 Causes and the fixes that followed:
 
 - ``npc.2``: each of the six markers lies between an ``and2_0`` and its
-  neighbour (``o21ai_0``, ``a32oi_1``, ``buf_1``, ``clkbuf_1``). ``and2_0`` is
-  now barred from synthesis and repair.
+  neighbour (``o21ai_0``, ``a32oi_1``, ``buf_1``, ``clkbuf_1``). Barring
+  ``and2_0`` (r06) and padding it (r07) both cost setup, so it stays listed.
 - gatesim: the final netlist loads since r04 named the clock nets apart from
   their cells, so the pending row was stale and is removed.
 - record: ``runs/signoff.csv`` is written by the release run with ``--record``.
-- antenna, electrical and the clock slew at tt: the nets detour around the
-  crowded areas beside the lane 0 memories and the serializer, and the flow's
-  antenna reading credits diodes that sign-off's does not. They are the work
-  of r06.
+- antenna and electrical: the flow's antenna reading credited diodes that
+  sign-off's does not, and the slew pins were on the scan enable trees, which
+  the flow's timer saw as constant. Both are the work of r06.
