@@ -12,7 +12,7 @@ SC_LEF = $(SC_DIR)/lef/sky130_fd_sc_hd.lef
 SLOW_LIB = $(SC_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 # synthesis
-# folder of the sign-off helper that the constraints source
+# folder of the sign-off procedures that the constraints source
 SDC_READ_DIR = /opt/signoff
 # scan and enable flops are barred, so that every register maps to a plain
 # flop and the scan swap has one twin for each

@@ -205,7 +205,7 @@ set roots(fmt) [output_net [instance u_clocks.u_fmt_or]]
 set roots(hclk) [output_net [instance u_clocks.u_hclk_tmux]]
 
 # the test multiplexers are the first stage of every clock; a stronger cell
-# passes a sharper edge to the lead and the switch legs
+# passes a sharper edge to each spine's lead inverter and to the switch legs
 foreach name {bc core bc2x hclk} {
   set mux [instance u_clocks.u_${name}_tmux]
   $mux setDoNotTouch 0
