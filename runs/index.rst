@@ -81,7 +81,7 @@ standard-cell area.
      - 39,379, 710,649 placed
      - `First whole sign-off run <s01_signoff.rst>`_
    * - r06
-     - f00c712, working tree
+     - ecd8a6d (committed after the run)
      - routed, sign-off slack, limits, clocks, placement, routing, antenna
      - -0.109 (core_clk)
      - -0.655
