@@ -269,36 +269,7 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# registers that drive an output port, through buffers only
-proc port_register {bterm} {
-  set net [$bterm getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[$driver findITerm CLK] ne "NULL"} {
-      return $driver
-    }
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return ""
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return ""
-}
-
+# registers that drive output ports
 set port_registers {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] eq "OUTPUT"} {

@@ -59,3 +59,33 @@ proc load_timing {mode} {
     source $::env(ESTIMATE_HOOK)
   }
 }
+
+# register that drives an output port, through buffers only
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return $driver
+    }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}

@@ -6,35 +6,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # serializer output registers in a block above their pins, held while the
 # rest is placed, so that one tap clocks them all and their wires stay short
-proc port_register {bterm} {
-  set net [$bterm getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    if {[$driver findITerm CLK] ne "NULL"} {
-      return $driver
-    }
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend inputs $iterm
-      }
-    }
-    if {[llength $inputs] != 1} {
-      return ""
-    }
-    set net [[lindex $inputs 0] getNet]
-  }
-  return ""
-}
-
 set serializer {}
 set pin_left 1e9
 set pin_right -1e9
