@@ -17,12 +17,7 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-set file [open $::env(STAGE_DIR)/slack.rpt w]
-foreach corner $::env(CORNERS) {
-  puts $file [format "%-6s setup_wns_ns %8.3f hold_wns_ns %8.3f" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-close $file
+write_slack_report
 report_design_area > $::env(STAGE_DIR)/area.rpt
 
 save_stage

@@ -89,3 +89,13 @@ proc port_register {bterm} {
   }
   return ""
 }
+
+# worst setup and hold slack at each corner, on the parasitics last estimated
+proc write_slack_report {} {
+  set file [open $::env(STAGE_DIR)/slack.rpt w]
+  foreach corner $::env(CORNERS) {
+    puts $file [format "%-6s setup_wns_ns %8.3f hold_wns_ns %8.3f" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+  close $file
+}

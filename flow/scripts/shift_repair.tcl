@@ -25,11 +25,6 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-set file [open $::env(STAGE_DIR)/slack.rpt w]
-foreach corner $::env(CORNERS) {
-  puts $file [format "%-6s setup_wns_ns %8.3f hold_wns_ns %8.3f" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-close $file
+write_slack_report
 
 save_stage
