@@ -130,6 +130,7 @@ DETAIL_ROUTE_ITERATIONS = 64
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 PHYSICAL_CELLS = $(FILL_CELLS) $(TAP_CELL)
 EXTRACTION_RULES = slow $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+                   typical $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
                    fast $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 SC_GDS = $(SC_DIR)/gds/sky130_fd_sc_hd.gds
 LAYER_MAP = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map

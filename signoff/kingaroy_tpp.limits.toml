@@ -1,7 +1,7 @@
 # Kingaroy-TPP: limits of the specification (one flat level)
 kind = "block"
 kit = "sky130hd"
-cells = 170000                      # ceiling: twice the planned 85,000
+cells = 80000                       # ceiling: twice the 40,000 that synthesis gives at LANES = 6
 
 [limits]
 ir_drop_pct = 3                     # static drop per rail
@@ -97,3 +97,10 @@ max = 12
 figure = "latency_mode_difference"
 value = "bench_max_latency_crossings - bench_min_latency_crossings"
 max = 0
+
+# outline fixed at RTL freeze: the smallest 4:1 strip that holds the macro
+# rows (4994.22 x 1248.48 um), since 56% of the free area needs less than the
+# macros take
+[[goal]]
+figure = "die_area_um2"
+max = 6235184
