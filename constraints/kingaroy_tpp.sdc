@@ -24,7 +24,10 @@ foreach memory {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x102
 }
 
 # boundary
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+# a driving cell counts into every arc of a timing model, so the hand-off models go without it
+if {![info exists ::env(HANDOFF_VIEWS)]} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # the memories' address and mask pins list 0.04 ns, the end of their tables, which no
