@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Broken copies of a flat netlist, for showing that the checks fail."""
+"""Broken copies of a flat netlist or of its SDF, for showing that the checks fail."""
 
 import argparse
 import re
@@ -143,11 +143,19 @@ def rising_edge(args):
     instances, drivers = cells(text)
     flop = find_flop(instances, args.flop)
     clock, start, end = connection(instances, flop, "CLK")
+
+    # a routed clock may pass a delay cell or buffer after the inverter, which stays
+    delays = []
+    while clock in drivers and re.search(r"__(clkbuf|buf|dlygate|dlymetal|clkdlybuf)\w*_\d+$",
+                                         instances[drivers[clock]][0]):
+        delays.append(drivers[clock])
+        clock, start, end = connection(instances, drivers[clock], "A")
     inverter = drivers.get(clock)
     if inverter is None or not re.search(r"__(clk)?inv_", instances[inverter][0]):
         sys.exit(f"error: the clock of {flop} does not come from an inverter")
     source = connection(instances, inverter, "A")[0]
-    print(f"clocked {flop} from {source}, before the inverter {inverter}")
+    through = f", through {', '.join(delays)}" if delays else ""
+    print(f"clocked {flop} from {source}, before the inverter {inverter}{through}")
     return text[:start] + ("\\" + source + " " if not re.fullmatch(r"\w+", source) else source) + text[end:]
 
 
@@ -159,6 +167,26 @@ def retype(args):
         sys.exit(f"error: no instance of {args.cell}")
     print(f"made the first {args.cell} a {args.into}")
     return text[: match.start()] + match.group(1) + args.into + match.group(2) + text[match.end():]
+
+
+def sdf_delay(args):
+    text = read(args.netlist)
+    cells = list(re.finditer(r"\(INSTANCE ([^)]*)\)", text))
+    names = [(match, match.group(1).replace("\\", "")) for match in cells]
+    chosen = [(index, match) for index, (match, name) in enumerate(names)
+              if name == args.instance or name.startswith(args.instance + "$")]
+    if len(chosen) != 1:
+        sys.exit(f"error: {len(chosen)} SDF cells named {args.instance}")
+    index, match = chosen[0]
+    end = cells[index + 1].start() if index + 1 < len(cells) else len(text)
+    source, sink = args.path.split()
+    path = re.compile(rf"\(IOPATH {re.escape(source)} {re.escape(sink)} .*\)$", re.M)
+    found = path.search(text, match.end(), end)
+    if not found:
+        sys.exit(f"error: {args.instance} has no IOPATH {args.path}")
+    line = re.sub(r"-?\d+\.\d+", lambda value: f"{float(value.group()) + args.add:.4f}", found.group())
+    print(f"made {args.path} of {args.instance} {args.add} ns slower: {line}")
+    return text[:found.start()] + line + text[found.end():]
 
 
 def main():
@@ -192,6 +220,14 @@ def main():
     edge.add_argument("output")
     edge.add_argument("--flop", required=True, help="flop instance, without the suffix that synthesis adds after $")
     edge.set_defaults(run=rising_edge)
+
+    slower = commands.add_parser("sdf-delay", help="make one path of one instance slower in an SDF file")
+    slower.add_argument("netlist", metavar="sdf")
+    slower.add_argument("output")
+    slower.add_argument("--instance", required=True, help="instance, without the suffix that synthesis adds after $")
+    slower.add_argument("--path", required=True, help="input and output pin, as 'CLK Q'")
+    slower.add_argument("--add", type=float, required=True, help="ns added to every value of the path")
+    slower.set_defaults(run=sdf_delay)
 
     args = parser.parse_args()
     if args.command == "swap-scan-links" and len(args.link) != 2:
