@@ -223,40 +223,45 @@ if {[regexp {__(buf|clkbuf)_} [[$scan_driver getMaster] getName]]} {
   $scan_driver setDoNotTouch 1
 }
 
-# gates whose registers lie in several regions get a copy in each
+# gates whose registers lie in several regions or bands get a copy in each,
+# so that no gated tree crosses a macro row, whose channels it would detour
+# through with its slew unseen by the tree builder
 set gate_copies 0
 foreach gate $gates {
   set gated [output_net $gate]
   array unset group
   foreach iterm [loads_of $gated] {
-    lappend group([region_of [$iterm getInst]]) $iterm
+    set inst [$iterm getInst]
+    lappend group([region_of $inst],[band_of $inst]) $iterm
   }
   merge_small group
   set keep ""
-  foreach region [array names group] {
-    if {$keep eq "" || [llength $group($region)] > [llength $group($keep)]} {
-      set keep $region
+  foreach key [array names group] {
+    if {$keep eq "" || [llength $group($key)] > [llength $group($keep)]} {
+      set keep $key
     }
   }
-  foreach region [lsort -integer [array names group]] {
+  foreach key [lsort [array names group]] {
     set x 0.0
     set y 0.0
-    foreach iterm $group($region) {
+    foreach iterm $group($key) {
       lassign [center [$iterm getInst]] sink_x sink_y
-      set x [expr {$x + $sink_x / [llength $group($region)]}]
-      set y [expr {$y + $sink_y / [llength $group($region)]}]
+      set x [expr {$x + $sink_x / [llength $group($key)]}]
+      set y [expr {$y + $sink_y / [llength $group($key)]}]
     }
-    if {$region == $keep} {
+    if {$key eq $keep} {
       $gate setLocation [dbu $x] [dbu $y]
       continue
     }
-    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_r$region"]
+    lassign [split $key ,] region band
+    set suffix [dict get {middle "" north n south s} $band]
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_r$region$suffix"]
     foreach pin {GATE SCE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block "[$gated getName]_r$region"]
+    set net [odb::dbNet_create $block "[$gated getName]_r$region$suffix"]
     [$copy findITerm GCLK] connect $net
-    move_loads $group($region) $net
+    move_loads $group($key) $net
     $copy setLocation [dbu $x] [dbu $y]
     $copy setPlacementStatus PLACED
     incr gate_copies
@@ -316,7 +321,7 @@ foreach clock {core bc fmt} {
   foreach gate $gates {
     set clock_iterm [$gate findITerm CLK]
     if {[$clock_iterm getNet] eq "NULL"} {
-      set original [$block findInst [regsub {_r\d+$} [$gate getName] {}]]
+      set original [$block findInst [regsub {_r\d+[ns]?$} [$gate getName] {}]]
       if {[[[$original findITerm CLK] getNet] getName] eq [$root getName]} {
         lappend region_gates([region_of $gate]) $clock_iterm
       }
