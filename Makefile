@@ -74,10 +74,10 @@ define layout_stage
 $(1): $(FLOW)/$(1)/$(DESIGN).odb
 
 $(FLOW)/$(1)/inputs.md5: $(2) FORCE
-	$$(call stamp,$(2) $(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SCRIPTS)/load.tcl $(4) $(SRAM_LIBS) $(SRAM_LEFS),$(3))
+	$$(call stamp,$(2) $(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SCRIPTS)/load.tcl $(REPAIR_MARGINS) $(4) $(SRAM_LIBS) $(SRAM_LEFS),$(3))
 
 $(FLOW)/$(1)/$(DESIGN).odb: $(FLOW)/$(1)/inputs.md5
-	$$(call timed,STAGE_DIR=$(FLOW)/$(1) STAGE_INPUT=$(2) $(5) $$(call pnr_run,$(FLOW_SCRIPTS)/$(1).tcl,$(FLOW)/$(1)/$(1).log),$(1))
+	$$(call timed,STAGE_DIR=$(FLOW)/$(1) STAGE_INPUT=$(2) REPAIR_MARGINS=$(REPAIR_MARGINS) $(5) $$(call pnr_run,$(FLOW_SCRIPTS)/$(1).tcl,$(FLOW)/$(1)/$(1).log),$(1))
 endef
 
 FLOORPLAN_SETTINGS = $(LANES) $(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) \
@@ -235,6 +235,7 @@ times:
 clean:
 	rm -rf $(FLOW)
 include tools/checks.mk
+include tools/timed_checks.mk
 
 # the test command of CI: every step runs, and the last line counts them
 check:
@@ -247,3 +248,5 @@ signoff: gds
 	$(MAKE) checks CHECK_STAGE=final
 
 .PHONY: check signoff
+include flow/layout_checks.mk
+include flow/views.mk

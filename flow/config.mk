@@ -62,7 +62,7 @@ SCAN_CHAINS = 16
 # conb_1 breaks npc.2 beside some neighbours, so it keeps a site free on each
 # side; and2_0 does the same beside o21ai_0, a32oi_1 and the small buffers,
 # but padding it too moved the lane 4 update loop 0.26 ns past setup (r07)
-PADDED_MASTERS = sky130_fd_sc_hd__conb_1
+PADDED_MASTERS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 PLACE_DENSITY = 0.40
 MAX_FANOUT = 20
 # room between the serializer's output registers, which sit above their pins
@@ -106,10 +106,15 @@ CLOCK_SKEW_LIMIT = 0.6
 # repair after the tree; the probe buffer's metal lies on the rails, so the
 # router shorts it
 REPAIR_DONT_USE = $(DONT_USE) sky130_fd_sc_hd__probec_*
-SETUP_MARGIN = 0.05
+# extracted routes read up to 0.7 ns slower than the placement's estimates on
+# the long wires between the bands, so setup is repaired with that in hand
+SETUP_MARGIN = 0.4
 HOLD_MARGIN = 0.1
 # on the global routes only new misses are mended, and the rows are fuller
 ROUTE_HOLD_MARGIN = 0.05
+# tighter bounds that the layout stages repair to, on paths that must keep
+# slack beyond the general margin; sign-off never reads them
+REPAIR_MARGINS = flow/repair_margins.sdc
 # percent of each slew and capacitance limit kept for the routes to come
 SLEW_MARGIN = 20
 CAP_MARGIN = 20

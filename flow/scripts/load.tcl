@@ -52,6 +52,9 @@ proc load_timing {mode} {
   set ::env(SIGNOFF_MODE) $mode
   set ::SIGNOFF_MODE $mode
   read_sdc $::env(SDC)
+  if {[info exists ::env(REPAIR_MARGINS)] && $::env(REPAIR_MARGINS) ne ""} {
+    read_sdc $::env(REPAIR_MARGINS)
+  }
   set_wire_rc -signal -layers {met2 met3}
   set_wire_rc -clock -layers {met4 met5}
   # from the clock tree on, estimates follow the extraction rules
