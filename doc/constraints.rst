@@ -195,6 +195,38 @@ rate switches, which checks the shortest ``fmt_clk`` pulse.
 ``scan_en`` is held in every mode, so its buffer tree is built for slew and
 not timed against ``scan_clk``.
 
+Scan capture
+------------
+
+Capture is not a timed mode. The specification defines three modes,
+``func10g``, ``func5g`` and ``shift``, and the block has no capture mode of its
+own. A capture cycle runs with ``scan_mode`` = 1 and ``scan_en`` = 0, so
+``scan_clk`` clocks every tree through the test multiplexers and each flop
+takes its functional data. Setup is not at risk at the 50 ns scan period, but
+hold is not checked anywhere for the paths that only capture times with one
+clock.
+
+If a capture mode were added, these paths would need hold checks under
+``scan_clk``, because they are asynchronous or held in the functional modes
+and so carry no hold check there:
+
+- the ``hclk`` handshake into the PLL domains (``u_ahb.hs_addr``,
+  ``hs_write``, ``hs_wdata`` and ``hs_req`` into ``u_config`` and
+  ``u_config.u_req_sync``),
+- the handshake back to ``hclk`` (``u_config.hs_rdata``, ``hs_err`` and
+  ``hs_ack`` into ``u_ahb`` and ``u_ahb.u_ack_sync``),
+- the reset synchronizer chains and the reset bypass (``rst_n`` and
+  ``hresetn`` to their synchronizers, ``u_clocks.u_rst_h_sync`` to
+  ``u_config.u_hrst_sync``, ``u_clocks.u_rst_core_sync`` to
+  ``u_ahb.u_core_rst_sync``),
+- the switch enables ``u_clocks.enable_bc`` and ``enable_bc2x``, which are
+  clocked on falling edges and whose leg gates are held in the functional
+  modes.
+
+Paths between ``bc_clk``, ``core_clk``, ``bc2x_clk`` and ``fmt_clk`` already
+carry hold checks in the functional modes on the same trees, so a capture mode
+would add little there beyond the test multiplexers' own delay.
+
 Assumptions on the netlist
 --------------------------
 
