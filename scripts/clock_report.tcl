@@ -48,6 +48,7 @@ proc spread {name pins limit} {
     if {$value > $high} {
       set high $value
       set late [get_full_name $pin]
+      set ::latest_pin $pin
     }
   }
   set skew [expr {$high - $low}]
@@ -109,6 +110,94 @@ if {[llength $enables] != 2} {
   error "clock_report: expected the two switch enable flops, found [llength $enables]"
 }
 
+# the stages from the clock port to one register, walked back through the
+# drivers; a gate's or flop's clock input is followed, elsewhere the input
+# with the latest clock arrival, since held inputs carry none
+proc stage_kind {name master} {
+  foreach {pattern kind} {
+    {u_clocks.u_*_tmux} "test multiplexer"
+    {u_clocks.u_fmt_*} "switch"
+    {clock_*_lead} "lead"
+    {clock_*_spine*} "spine stage"
+    {clock_pad*} "pad"
+    {clock_*_gates*} "gate tap"
+    {clock_*_tap*} "tap"
+    {clkbuf_0_*} "tree root"
+    {clkbuf_leaf_*} "tree leaf"
+    {clkbuf_*} "tree level"
+  } {
+    if {[string match $pattern $name]} {
+      return $kind
+    }
+  }
+  if {[string match *sdlclkp* $master]} {
+    return "clock gate"
+  }
+  if {[string match input* $name]} {
+    return "port buffer"
+  }
+  return "other"
+}
+
+proc clock_stages {pin} {
+  set rows {}
+  set current $pin
+  set edge rise
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [get_nets -quiet -of_objects $current]
+    set driver ""
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[get_property $other direction] eq "output"} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      set port [get_ports -quiet -of_objects $net]
+      if {$port eq ""} {
+        error "clock_report: no driver of [get_full_name $current]"
+      }
+      set rows [linsert $rows 0 [list port [get_full_name $port] "" [get_property $port arrival_max_$edge]]]
+      return $rows
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    set at [get_property $driver arrival_max_$edge]
+    if {![string is double -strict $at] || abs($at) > 1e6} {
+      error "clock_report: no clock arrival at [get_full_name $driver]"
+    }
+    set rows [linsert $rows 0 [list [stage_kind $name $master] $name $master $at]]
+    # an inverter passes the other edge
+    if {[string match *inv* $master]} {
+      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+    set next ""
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $input lib_pin_name] eq "CLK"} {
+        set next $input
+      }
+    }
+    if {$next eq ""} {
+      set latest -1e9
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[llength [get_property $input clocks]] == 0} {
+          continue
+        }
+        set value [get_property $input arrival_max_$edge]
+        if {[string is double -strict $value] && abs($value) < 1e6 && $value > $latest} {
+          set latest $value
+          set next $input
+        }
+      }
+    }
+    if {$next eq ""} {
+      error "clock_report: no clock input on $name"
+    }
+    set current $next
+  }
+  error "clock_report: no clock port within 64 stages of [get_full_name $pin]"
+}
+
 set clocks {}
 foreach clock [all_clocks] {
   if {[llength [get_property $clock sources]] > 0} {
@@ -135,6 +224,7 @@ foreach clock $clocks {
   }
   set domain($name) $pins
   lassign [spread "domain $name" $pins $skew_limit] low high
+  set stages($name) [list $latest_pin [clock_stages $latest_pin]]
   set status pass
   if {$high > $insertion_limit} {
     set status FAIL
@@ -160,6 +250,10 @@ foreach crossing $crossings {
   }
   set pins [dict create]
   foreach path $paths {
+    # the reset pins carry a start time on core_clk and are no register
+    if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
+      continue
+    }
     dict set pins [get_full_name [clock_pin_of [get_property $path startpoint]]] 1
     dict set pins [get_full_name [get_property $path endpoint_clock_pin]] 1
   }
@@ -208,6 +302,21 @@ foreach line $details {
   puts $file $line
 }
 puts $file ""
+foreach clock $clocks {
+  set name [get_name $clock]
+  lassign $stages($name) register rows
+  puts $file "stages of $name to its latest register [get_full_name $register]"
+  puts $file [format "  %-17s %-48s %-30s %8s %8s" stage cell master at_ns incr_ns]
+  set previous 0.0
+  foreach row $rows {
+    lassign $row kind cell master at
+    puts $file [format "  %-17s %-48s %-30s %8.3f %8.3f" $kind $cell $master $at [expr {$at - $previous}]]
+    set previous $at
+  }
+  set at [arrival $register]
+  puts $file [format "  %-17s %-48s %-30s %8.3f %8.3f" register [get_full_name $register] "" $at [expr {$at - $previous}]]
+  puts $file ""
+}
 if {$failures > 0} {
   puts $file "result FAIL $failures"
 } else {
