@@ -14,10 +14,13 @@ set_placement_padding -masters $::env(PADDED_MASTERS) -left 1 -right 1
 
 global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 
-# limits again on the routes, whose detours the placement did not see
+# limits and setup again on the routes, whose detours the placement did not
+# see; the long broadcast and read wires lose up to 0.6 ns here
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 
