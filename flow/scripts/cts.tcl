@@ -434,9 +434,10 @@ foreach inst $fixed {
   $inst setPlacementStatus FIRM
 }
 
-# wide rule on the spines, with room on each side, since coupling is over a
-# third of a spine's load
-create_ndr -name clock_spine -width *2 -spacing *3
+# room on each side of the spines, since coupling is over a third of a
+# spine's load; a wider wire would only add capacitance, because each spine
+# stage's delay comes from its driver and load, not from the wire's resistance
+create_ndr -name clock_spine -spacing *3
 foreach net $spine_nets {
   assign_ndr -ndr clock_spine -net $net
 }
