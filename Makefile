@@ -26,7 +26,7 @@ export REPAIR_DONT_USE SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN CA
 export CLOCK_MIN_ROUTING_LAYER CLOCK_MAX_ROUTING_LAYER GLOBAL_ROUTE_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN ANTENNA_SIGNOFF_MARGIN DETAIL_ROUTE_ITERATIONS
 export FILL_CELLS PHYSICAL_CELLS EXTRACTION_RULES
 
-.PHONY: all synth floorplan taps pdn scan_swap global_place stitch place report picture \
+.PHONY: area_account all synth floorplan taps pdn scan_swap global_place stitch place report picture \
         check_floorplan check_floorplan_bad early times clean FORCE \
         cts cts_repair shift_repair global_route detail_route fill final gds route clocks clocks_cts clocks_bad \
         timing routed_picture signoff_slack
@@ -130,6 +130,16 @@ $(FLOW)/final/$(DESIGN).gds: $(FLOW)/final/$(DESIGN).odb $(FLOW_SCRIPTS)/gds.py
 	  -rd layer_map=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_LEFS)" -rd gds="$(SC_GDS) $(SRAM_GDS)" \
 	  -rd top=$(DESIGN) > $(FLOW)/final/gds.log 2>&1,gds)
 	@tail -1 $(FLOW)/final/gds.log
+
+# cells and area that each stage adds, by role
+AREA_STAGES = floorplan taps scan_swap place cts cts_repair shift_repair global_route detail_route
+area_account: $(foreach s,$(AREA_STAGES),$(FLOW)/area/$(s).txt) scripts/area_account.py
+	@python3 scripts/area_account.py $(foreach s,$(AREA_STAGES),$(s)=$(FLOW)/area/$(s).txt) | tee $(FLOW)/area/account.txt
+
+$(FLOW)/area/%.txt: $(FLOW)/%/$(DESIGN).odb scripts/area_account.tcl
+	@mkdir -p $(@D)
+	@AREA_DB=$< AREA_OUT=$@.new $(call pnr_run,scripts/area_account.tcl,$(@D)/$*.log) || { tail -3 $(@D)/$*.log; exit 1; }
+	@mv $@.new $@
 
 # clock reports in every mode at both corners: after the tree on placed wires,
 # and on the final layout with extracted wires

@@ -1,0 +1,55 @@
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+read_db $::env(AREA_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the role of a cell, from its master and the name the flow gave it
+proc role {name master} {
+  if {[$master isBlock]} {
+    return macro
+  }
+  set cell [$master getName]
+  foreach {pattern kind} {
+    *__tapvpwrvgnd_* tap *__fill_* fill *__decap_* fill *__diode_* diode
+    *__sdlclkp_* "clock gate" *__conb_* tie
+  } {
+    if {[string match $pattern $cell]} {
+      return $kind
+    }
+  }
+  foreach {pattern kind} {
+    clock_pad* "clock pad" clock_* "clock spine and tap" clkbuf_* "clock tree"
+    hold* "hold buffer" input* "port buffer" output* "port buffer"
+    rebuffer* "timing repair" split* "timing repair" remap* "timing repair" gate_clone* "timing repair"
+    load_slew* "slew and load repair" max_cap* "slew and load repair" max_length* "slew and load repair"
+    wire* "slew and load repair" fanout* "slew and load repair"
+  } {
+    if {[string match $pattern $name]} {
+      return $kind
+    }
+  }
+  if {[string match *__sdf* $cell]} {
+    return "scan flop"
+  }
+  if {[string match *__df* $cell]} {
+    return "flop"
+  }
+  return logic
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set kind [role [string map {\\ {}} [$inst getName]] $master]
+  incr count($kind)
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set sum($kind) [expr {[info exists sum($kind)] ? $sum($kind) + $area : $area}]
+}
+set file [open $::env(AREA_OUT) w]
+foreach kind [lsort [array names count]] {
+  puts $file [format "%s\t%d\t%.1f" $kind $count($kind) $sum($kind)]
+}
+close $file
