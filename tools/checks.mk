@@ -57,7 +57,7 @@ check_equivalence_bad: $(CHECK_NETLIST) $(SYNTH_NETLIST)
 	    $(CHECKS)/bad/equivalence/$(DESIGN).v $(CHECKS)/bad/equivalence/run 2> $(CHECKS)/bad/equivalence/error.txt; then \
 	  echo "error: the equivalence check passed a broken netlist"; exit 1; fi
 	@cat $(CHECKS)/bad/equivalence/error.txt
-	@grep -q 'not equivalent' $(CHECKS)/bad/equivalence/error.txt
+	@grep -qE 'not equivalent|points differ' $(CHECKS)/bad/equivalence/error.txt
 
 # scan shift through every chain
 check_scan: $(CHECK_NETLIST) $(CHECK_CHAINS)

@@ -73,6 +73,11 @@ for pair in $EQ_CONSTANTS; do
   constants+="${constants:+, }${pair%%=*}: ${pair#*=}"
 done
 
+# registers are paired by name, so that the copies of a clock gate that the
+# clock tree places can stand beside their original; with free registers no
+# relation was found once one copy was present. Copies are taken to power up
+# alike, which holds because each latch takes its enable while the clock is
+# low, before any rising edge.
 cat > job.yaml << EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -80,7 +85,8 @@ input_paths:
 verilog_design1_top: '$DESIGN'
 verilog_design2_top: '$DESIGN'
 liberty_files: [$(quoted "${libraries[@]}")]
-mode: replace
+mode: strict
+cloned_gates: allow
 golden_x: free
 coarse_cells: true
 clock: [$(quoted $EQ_CLOCKS)]
@@ -98,18 +104,30 @@ status=$?
 seconds=$(( $(date +%s) - start ))
 tail -n 1 eqcheck.out
 
-verdict=$(python3 -c '
+# with registers paired by name the checker ends a difference as exit 2, not
+# 1, so the points that differ are counted from the report
+summary=$(python3 -c '
 import json
 report = json.load(open("report.json"))
-print(report["verdict"], report["exit_code"])' 2> /dev/null) || verdict="unreadable"
+differing = (report.get("diagnosis") or {}).get("failing_found") or 0
+reasons = ",".join(reason["code"] for reason in report["reasons"]) or "none"
+print(report["verdict"], report["exit_code"], differing, reasons)' 2> /dev/null) || summary="unreadable - 0 unreadable"
+read -r verdict code differing reasons <<< "$summary"
 
+if [ $status -ne 0 ]; then
+  grep -o 'diagnosis: .*' eqcheck.out | head -n 8 >&2
+fi
 case $status in
   0)
-    [ "$verdict" = "EQUIVALENT 0" ] || fail "exit 0 but the report reads '$verdict'"
+    [ "$verdict $code" = "EQUIVALENT 0" ] || fail "exit 0 but the report reads '$verdict $code'"
     echo "equivalence passed: $netlist equals the rtl ($seconds s)"
     exit 0 ;;
   1) fail "not equivalent ($seconds s), see $folder/eqcheck.out" ;;
-  2) fail "no answer within the budget ($seconds s), see $folder/eqcheck.out" ;;
+  2)
+    if [ "$differing" -gt 0 ]; then
+      fail "no proof, and points differ with registers paired by name ($differing found, $reasons, $seconds s), see $folder/eqcheck.out"
+    fi
+    fail "no answer ($reasons, $seconds s), see $folder/eqcheck.out" ;;
   124) fail "timed out after $seconds s" ;;
   *) fail "checker stopped with exit $status ($seconds s), see $folder/eqcheck.out" ;;
 esac
