@@ -24,11 +24,11 @@ export FAST_LIB TYPICAL_LIB CTS_TARGET CTS_SPINE_PITCH CTS_REGIONS_PER_STAGE CTS
 export CTS_GATE_CELL CTS_MAX_SLEW CTS_PAD_CELLS CTS_PAD_ROUNDS CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
 export REPAIR_DONT_USE SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 export CLOCK_MIN_ROUTING_LAYER CLOCK_MAX_ROUTING_LAYER GLOBAL_ROUTE_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN ANTENNA_SIGNOFF_MARGIN DETAIL_ROUTE_ITERATIONS
-export FILL_CELLS PHYSICAL_CELLS EXTRACTION_RULES
+export FILL_CELLS PHYSICAL_CELLS EXTRACTION_RULES CLOCK_TRIM_LIMIT CLOCK_TRIM_ALLOWANCE
 
 .PHONY: area_account all synth floorplan taps pdn scan_swap global_place stitch place report picture \
         check_floorplan check_floorplan_bad early times clean FORCE \
-        cts cts_repair shift_repair global_route detail_route fill final gds route clocks clocks_cts clocks_bad \
+        cts cts_repair shift_repair global_route detail_route clock_trim eco eco_shift fill final gds route clocks clocks_cts clocks_bad \
         timing routed_picture signoff_slack
 
 all: report picture check_floorplan
@@ -108,7 +108,14 @@ $(eval $(call layout_stage,cts_repair,$(FLOW)/cts/$(DESIGN).odb,$(REPAIR_SETTING
 $(eval $(call layout_stage,shift_repair,$(FLOW)/cts_repair/$(DESIGN).odb,$(REPAIR_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(ESTIMATE_HOOK),$(ALL_CORNERS)))
 $(eval $(call layout_stage,global_route,$(FLOW)/shift_repair/$(DESIGN).odb,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(ESTIMATE_HOOK),$(ALL_CORNERS)))
 $(eval $(call layout_stage,detail_route,$(FLOW)/global_route/$(DESIGN).odb,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(ROUTED_REPAIR_HOOK),$(ALL_CORNERS) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK)))
-$(eval $(call layout_stage,fill,$(FLOW)/detail_route/$(DESIGN).odb,$(FILL_CELLS)))
+# edits of the routed database, each routed and extracted again: the clock
+# pads trimmed on the extracted wires, then the last repairs
+ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK)
+ECO_ENV = CORNERS="slow fast" ESTIMATE_HOOK=$(ESTIMATE_HOOK) REPAIR_MARGINS=
+$(eval $(call layout_stage,clock_trim,$(FLOW)/detail_route/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(CLOCK_TRIM_LIMIT) $(CLOCK_TRIM_ALLOWANCE),$(ECO_INPUTS) $(CLOCK_TRIM_EDITS),$(ECO_ENV) CLOCK_TRIM_EDITS=$(CLOCK_TRIM_EDITS)))
+$(eval $(call layout_stage,eco,$(FLOW)/clock_trim/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_EDITS)))
+$(eval $(call layout_stage,eco_shift,$(FLOW)/eco/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_SHIFT_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_SHIFT_EDITS)))
+$(eval $(call layout_stage,fill,$(FLOW)/eco_shift/$(DESIGN).odb,$(FILL_CELLS)))
 $(eval $(call layout_stage,final,$(FLOW)/fill/$(DESIGN).odb,$(PHYSICAL_CELLS) $(EXTRACTION_RULES) $(ROUTE_SETTINGS)))
 
 # the router's congestion and results, from its log

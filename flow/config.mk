@@ -59,9 +59,8 @@ TAP_DISTANCE = 14
 SCAN_CHAINS = 16
 
 # placement
-# conb_1 breaks npc.2 beside some neighbours, so it keeps a site free on each
-# side; and2_0 does the same beside o21ai_0, a32oi_1 and the small buffers,
-# but padding it too moved the lane 4 update loop 0.26 ns past setup (r07)
+# conb_1 and and2_0 break npc.2 beside some neighbours (o21ai_0, a32oi_1,
+# the small buffers), so each keeps a site free on either side
 PADDED_MASTERS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 PLACE_DENSITY = 0.40
 MAX_FANOUT = 20
@@ -130,6 +129,15 @@ ANTENNA_MARGIN = 50
 # sign-off reads them, that nets with diodes are kept
 ANTENNA_SIGNOFF_MARGIN = 10
 DETAIL_ROUTE_ITERATIONS = 64
+
+# edits of the routed database: the clock pads trimmed on extracted wires to
+# this latest register arrival at ss in shift, each point landing at most the
+# allowance below it, then the committed repairs in func10g and in shift
+CLOCK_TRIM_LIMIT = 4.40
+CLOCK_TRIM_ALLOWANCE = 0.25
+CLOCK_TRIM_EDITS = flow/eco/clock_trim.tcl
+ECO_EDITS = flow/eco/repairs.tcl
+ECO_SHIFT_EDITS = flow/eco/repairs_shift.tcl
 
 # fill and final files
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
