@@ -27,17 +27,20 @@ step() {
 # the last stage that the flow reaches, and whose netlist is checked
 flow_stage=${FLOW_STAGE:-place}
 
-step function signoff run signoff/kingaroy_tpp.toml -j 8 --only lock,design,bench,mutants --out build/check/function
+step function signoff run signoff/kingaroy_tpp.toml -j 8 --only lock,design,bench,coverage,mutants --out build/check/function
 step flow make $flow_stage
+step layout make -j4 check_layout
+step layout_bad_inputs make -j4 check_layout_bad
 step floorplan make check_floorplan
 step floorplan_bad_inputs make check_floorplan_bad
 step early make early
-# the equivalence checker gives no answer on the routed netlist, so it
-# proves the placed one; sign-off's own check holds the routed netlist to the
-# synthesized one
-step equivalence make check_equivalence CHECK_STAGE=place
+step equivalence make check_equivalence CHECK_STAGE=$flow_stage
 step netlist_checks make check_scan check_reset check_switch CHECK_STAGE=$flow_stage
-step netlist_checks_bad_inputs make checks_bad
+step netlist_checks_bad_inputs make checks_bad CHECK_STAGE=$flow_stage
+step timed_switch make check_switch_timed
+step timed_switch_bad_inputs make check_switch_timed_bad
+step views make views views_compare
+step views_bad_inputs make views_bad
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
