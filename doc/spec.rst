@@ -20,6 +20,15 @@ The sizing parameter is ``LANES``. A lane owns four towers, so the block has
 4 x ``LANES`` towers and the digitizer bus is 48 x ``LANES`` bits wide. The
 value is set to 6 by the first synthesis, which gave the cell count nearest
 the planned 85,000 within the allowed range of 4 to 6 (see the run records).
+
+The planned size was corrected from that synthesis to about 40,000 cells
+(39,745 at first synthesis, 39,379 at RTL freeze). A lane came out at about
+5,600 cells against the 12,000 of the plan, and 6 is the largest value that
+the range allows, so ``LANES`` stays at 6 with no padding and no function cut.
+The outline was fixed at RTL freeze as the smallest 4:1 strip that holds the
+macro rows (4994.22 x 1248.48 um). Utilization is therefore a listed miss,
+because 56% of the free area would need a strip smaller than the macro rows.
+
 The frame layouts below are those of ``LANES`` = 6. Another value needs its
 own frame layout and floorplan.
 
