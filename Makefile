@@ -139,7 +139,7 @@ $(FLOW)/final/$(DESIGN).gds: $(FLOW)/final/$(DESIGN).odb $(FLOW_SCRIPTS)/gds.py
 	@tail -1 $(FLOW)/final/gds.log
 
 # cells and area that each stage adds, by role
-AREA_STAGES = floorplan taps scan_swap place cts cts_repair shift_repair global_route detail_route
+AREA_STAGES = floorplan taps scan_swap place cts cts_repair shift_repair global_route detail_route clock_trim eco eco_shift
 area_account: $(foreach s,$(AREA_STAGES),$(FLOW)/area/$(s).txt) scripts/area_account.py
 	@python3 scripts/area_account.py $(foreach s,$(AREA_STAGES),$(s)=$(FLOW)/area/$(s).txt) | tee $(FLOW)/area/account.txt
 
