@@ -110,3 +110,63 @@ standard-cell area.
      - 0 (KLayout: 8 npc.2)
      - 39,379, 703,931 placed
      - `Whole sign-off run on the layout of r07 <s02_signoff.rst>`_
+   * - r08
+     - not committed (synthesis-only bound, taken out)
+     - routed
+     - -0.500 (bus read register)
+     - not kept
+     - met
+     - 0
+     - 0
+     - 41,698
+     - `Margin on the averages update loop <r08_update_loop.rst>`_
+   * - r09
+     - not committed (settings in the record)
+     - routed
+     - -0.669
+     - not kept
+     - met
+     - 0
+     - 0
+     - 39,379
+     - `Margin on the averages update loop <r08_update_loop.rst>`_
+   * - r10 to r13
+     - not committed (settings in the record)
+     - routed (r13 stopped at global route)
+     - -0.255 to -0.050
+     - not kept
+     - met
+     - 0 (r13: GRT-0116)
+     - 0
+     - 39,379
+     - `Setup after routing, leaf slew and npc.2 <r10_routed_setup.rst>`_
+   * - r14
+     - a760a77
+     - routed, sign-off slack, electrical, clocks, drc, antenna, lvs
+     - +0.111
+     - 0
+     - met
+     - 0
+     - 0 (KLayout: none)
+     - 39,379, 709,980 (sign-off)
+     - `Setup after routing, leaf slew and npc.2 <r10_routed_setup.rst>`_
+   * - r15 to r18
+     - not committed (settings in the record)
+     - eco stages
+     - +0.027 to +0.082
+     - 0
+     - met (r16: -0.009 in shift at ff)
+     - 0
+     - 0
+     - 39,379
+     - `Eco stages and shift insertion <r15_clock_trim.rst>`_
+   * - r19
+     - de0a388
+     - eco stages, final
+     - +0.082
+     - 0
+     - +0.036 (shift, ff)
+     - 0
+     - 0
+     - 39,379, 762,629 with taps
+     - `Eco stages and shift insertion <r15_clock_trim.rst>`_, `Area account <r19_area_account.rst>`_
