@@ -5,8 +5,9 @@ Four checks are run on a gate-level netlist of ``kingaroy_tpp``: a proof of
 equivalence with the RTL, a simulation that shifts a pattern through every scan
 chain, a four-state simulation of the resets, and a simulation of rate changes
 and resets under traffic. They take the synthesized netlist as well as the
-netlist of the layout, and are repeated on the final netlist when the layout
-is complete. Each check ends with a non-zero status when it fails, when an
+netlist of the layout, and CI runs them on the final netlist. Two more checks
+take the final layout: the rate switch simulated with SDF delays, and the
+layout gate, which reads the routed database in every mode and corner. Each check ends with a non-zero status when it fails, when an
 input or a tool is missing, when it runs out of time, and when its result
 cannot be read.
 
@@ -88,7 +89,10 @@ RTL and the 13 memory macros are compared as cells. The scan outputs are taken
 off the reference and off a copy of the netlist, because the RTL ties them
 low and the layout stitches the chains to them. The proof holds ``scan_en``
 and ``scan_mode`` at 0, lists every clock of ``design.json``, and uses the
-stages of synthesis as hints. An unknown value in the RTL must be matched by
+stages of synthesis as hints. Registers are paired by name, and the copies of
+a clock gate that the clock tree places are allowed beside their original,
+since each copy takes the same enable while the clock is low. With free
+register matching the routed netlist gave no answer. An unknown value in the RTL must be matched by
 the netlist for every value that it can take. The budget is 1,800 s. A run
 passes only when the proof is complete. A difference, an undecided result and
 a time-out are failures.
@@ -283,3 +287,82 @@ its minimum, ``hresetn`` during traffic, a write during a rate change and
 ``scan_mode`` are not tried. The enable of the ``bc_clk`` leg cannot be shown
 to depend on the other enable here, because the ``bc2x_clk`` enable always
 falls half a ``bc2x_clk`` period before the ``bc_clk`` leg's falling edge.
+
+Timed rate switch simulation
+----------------------------
+
+``make check_switch_timed`` writes SDF from the final layout at ss (slow
+Liberty, max extraction, late delays) and at ff (fast Liberty, min
+extraction, early delays), in one session for each corner, and simulates the
+final netlist annotated with it. The memories are the behavioural models of
+the bench, and their SDF entries, the only ones left unannotated, must match
+the memory count exactly. Inputs change from the clock at one of their own
+port registers. The bench makes 16 rate writes, started in each of the four
+``bc2x_clk`` half periods within ``bc_clk``, in both directions, then pulls
+``rst_n`` low 16 times during a change, spread over the crossings around the
+switch's select change. ``fmt_clk`` is watched at ``u_clocks.u_fmt_or/X`` and
+at four leaf registers from the west to the east end of the south band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Observed
+     - Requirement
+   * - high phases at the switch output and the leaves
+     - at least 6.2375 ns
+   * - low phases
+     - at least the lesser of 6.2375 ns and the steady 10.24 Gb/s low phase
+       at the same point
+   * - ``ser_valid``
+     - high again within four crossings of the end of the rate write, and
+       every bunch-0 marker in the right frame
+   * - timing checks of the cell models
+     - none, but at the first stage of a synchronizer
+
+The low-phase rule is relative because the clock path falls slower than it
+rises, so the steady low phase at 10.24 Gb/s is already shorter than
+6.2375 ns (5.40 ns at ss and 6.06 ns at ff on the layout of s02). A switch
+that cuts a phase still fails it. ``check_switch_timed_bad`` runs the bench on
+the rising-edge mutant of ``u_clocks.enable_bc2x`` and on an SDF that delays
+that enable by 5.5 ns, and passes only when both fail on a short high phase.
+
+Layout gate
+-----------
+
+``make check_layout`` reads the final database in eleven sessions of one
+thread each and fails, unless ``signoff/pending`` lists the item as
+``check_layout.GATE``, on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Fails on
+   * - ``router_drc``
+     - a marker in the detailed router's report, or a line of it that cannot
+       be read
+   * - ``open_nets``
+     - a signal net of two or more pins without wiring, or whose wires, vias
+       and pin shapes do not join all its pins
+   * - ``macros``
+     - a memory that is not fixed, outside the core, off the 0.005 um grid, in
+       an orientation its abstract does not allow, or inside another's halo
+   * - ``supply``
+     - a supply pin of a cell or memory not on ``VDD`` or ``VSS``, a pin with
+       metal that the net's special wiring does not reach, or a failed grid
+       check
+   * - ``unmatched_constraints``
+     - any message while the constraints load, such as an object not found
+   * - ``unconstrained_endpoints``
+     - an unconstrained endpoint in a mode, except an input that nothing
+       reads (``ahb_trans[0]``)
+   * - ``setup_slack``, ``hold_slack``
+     - negative slack in ``func10g``, ``func5g`` or ``shift`` at ss, tt or ff
+       on the final parasitics, one corner a session
+
+A missing report, a crashed session or an unread line fails the gate.
+``make check_layout_bad`` builds broken copies (a marker, an unreadable and a
+missing router report, an open and an unrouted net, a memory off the grid and
+rotated, a disconnected memory supply, a constraint on a missing pin, an
+output left without its delay, a 30 ns uncertainty and a missing SPEF file)
+and passes only when each fails its gate.

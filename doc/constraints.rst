@@ -178,7 +178,9 @@ Exceptions and case analysis
      - functional
      - Both resets are asynchronous and reach only the reset synchronizers,
        whose bypass the case analysis removes. The bound keeps their wires
-       short.
+       short. Each pin has an input delay of 0 on a clock of its domain
+       (``core_clk``, ``hclk``) so that the bounded paths have a start time.
+       Without it the synchronizers' first stages were unconstrained.
    * - ``set_max_transition 0.5`` on the design
      - all
      - The memory views give their address and mask pins 0.04 ns, the last
@@ -226,6 +228,33 @@ and so carry no hold check there:
 Paths between ``bc_clk``, ``core_clk``, ``bc2x_clk`` and ``fmt_clk`` already
 carry hold checks in the functional modes on the same trees, so a capture mode
 would add little there beyond the test multiplexers' own delay.
+
+Hand-off constraints
+--------------------
+
+The integrator receives one SDC for each mode and corner
+(``build/views/sdc``), written by ``scripts/standalone_sdc.tcl`` on the final
+layout. The script sources ``constraints/kingaroy_tpp.sdc`` for the mode at
+that corner, with the corner's parasitics read, and records every constraint
+command with its source line. It writes each command again with its objects
+by name (whole buses as ``name[*]``) and with the comment that stood above it,
+so every exception keeps its reason. Each port delay that counts from the mean
+clock arrival becomes a number: an input adds the clock's arrival at the
+reference register, late for ``-max`` and early for ``-min``, and an output
+takes the other one off. For ``fmt_clk`` the arrival at its source pin
+(``u_clocks.u_fmt_or/X``) is taken off first. The file sources nothing and
+calls no procedure of any tool, and it stops on a constraint command that it
+cannot write out.
+
+``make views`` reads each file back in a fresh session. It must read without
+a warning, hold the same constraints as the project SDC, and give the same
+worst setup and hold slack on the routed block, except that port paths may
+read less, because a plain number gets no clock reconvergence credit against
+the reference register.
+
+The timing models are written from the same constraints with the driving
+cell taken out (``HANDOFF_VIEWS`` set), since a driving cell would count into
+every arc.
 
 Assumptions on the netlist
 --------------------------

@@ -1,0 +1,200 @@
+Kingaroy-TPP integration notes
+==============================
+
+``kingaroy_tpp`` is a hard block of 4994.22 x 1248.48 um, with its signals on
+met1 to met4 and its supplies on met5. The digitizer sits on its north edge,
+the link serializer on its south edge, and clocks, resets, the AHB-Lite bus
+and the scan ports enter on the west edge. The east edge has no pins. Ports,
+registers and the AHB map are specified in the Kingaroy-TPP interface, and the
+function, resets and rate change in the Kingaroy-TPP specification. Figures
+here come from the layout of run r19 and its views unless a line names
+another run.
+
+Views
+-----
+
+``make views`` builds every view from the final layout into ``build/views``,
+and ``make views_compare`` and ``make views_bad`` check them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Built by
+   * - layout
+     - ``gds/kingaroy_tpp.gds``
+     - the final GDS, memories and cells merged
+   * - abstract
+     - ``lef/kingaroy_tpp.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, the met5 blanket
+       obstruction taken out
+   * - netlist
+     - ``netlist/kingaroy_tpp.v``
+     - the final netlist, without fill, tap and diode cells
+   * - timing models
+     - ``lib/kingaroy_tpp_MODE_CORNER.lib``
+     - ``write_timing_model``, one session for each of ``func10g``,
+       ``func5g`` and ``shift`` at ss, tt and ff
+   * - parasitics
+     - ``spef/kingaroy_tpp_CORNER.spef``
+     - extraction with the kit's max, nominal and min rules
+   * - constraints
+     - ``sdc/kingaroy_tpp_MODE_CORNER.sdc``
+     - ``scripts/standalone_sdc.tcl``, see the constraints document (Hand-off
+       constraints)
+   * - pin order
+     - ``pins/north.csv``, ``south.csv``, ``west.csv``
+     - ``scripts/pin_order.py`` from the final DEF
+
+The abstract covers met1 to met4 with obstructions that leave no routable gap
+over the block. Its only met5 shapes are the supply pins, 22 straps each for
+``VDD`` and ``VSS``, 1.6 um wide at a 56 um pitch, centred at y = 24.48 +
+56k um (``VDD``) and 52.48 + 56k um (``VSS``), from x = 10.12 to 4984.10 um.
+The chip's met5 straps must lie on these. The memories take ``vccd1`` and
+``vssd1`` from the same nets.
+
+Pins
+----
+
+Each CSV file lists ``order, pin, direction, layer, x_um, y_um`` and the pin
+shape, in um from the block origin. North and south count from west to east,
+west from south to north. The 289 north pins (``dig_sample``, ``dig_bcr``) and
+114 south pins (``ser_word``, ``ser_valid``, ``ser_first``) are on met2, the
+131 west pins on met3. The digitizer pins stand above their lanes, not in bit
+order, and the serializer pins run in name order at a 0.92 um pitch, so each
+neighbour places against the file and not against the bus index.
+
+Clock insertion
+---------------
+
+Insertion is the late clock arrival from each clock pin to its registers on
+extracted wires, derates included (``make clocks``, run r19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Mode
+     - ss (ns)
+     - ff (ns)
+   * - ``bc_clk``
+     - ``func10g``, ``func5g``
+     - 3.926 to 4.221
+     - 1.464 to 1.643
+   * - ``core_clk``
+     - ``func10g``, ``func5g``
+     - 3.782 to 4.288
+     - 1.406 to 1.671
+   * - ``bc2x_clk``, through the switch to ``fmt_clk``
+     - ``func10g``
+     - 3.926 to 4.126
+     - 1.464 to 1.574
+   * - ``bc_clk``, through the switch to ``fmt_clk``
+     - ``func5g``
+     - 3.980 to 4.180
+     - 1.484 to 1.594
+   * - ``hclk``
+     - ``func10g``, ``func5g``
+     - 4.014 to 4.020
+     - 1.544 to 1.546
+   * - ``scan_clk``
+     - ``shift``
+     - 4.044 to 4.550
+     - 1.507 to 1.772
+
+The limit is 4.5 ns. ``shift`` at ss misses it by 0.05 ns at the east end of
+the core spine, which ``signoff/pending`` lists. The chip balances the
+neighbours' clocks against these figures. The digitizer and serializer
+registers sit within 0.3 ns of their domain's mean arrival, which the port
+budgets count from.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's own port
+registers, as the constraints document (Port budgets) sets out: inputs of the
+digitizer and AHB ports 10.0 ns, serializer outputs 5.6 ns in ``func10g`` and
+11.2 ns in ``func5g``, AHB outputs 10.0 ns, and every pin 10.0 ns in and out
+of ``scan_clk`` in ``shift``. The timing models give these arcs against the
+block's clock pins. At each corner they agree with the flat timing of the
+routed block within 5 ps on every port arc compared (``make views_compare``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, arc
+     - Model at ss (ns)
+     - Flat at ss (ns)
+   * - ``dig_sample[0]``, setup / hold
+     - -2.2481 / 2.9666
+     - -2.2481 / 2.9666
+   * - ``dig_bcr``, setup / hold
+     - 0.3838 / 2.4211
+     - 0.3838 / 2.4211
+   * - ``ser_word[0]``, latest / earliest output
+     - 5.5024 / 4.9215
+     - 5.4995 / 4.9218
+   * - ``ser_valid``, latest / earliest output
+     - 5.3044 / 4.7664
+     - 5.3020 / 4.7667
+   * - ``ahb_wdata[31]``, setup / hold
+     - -1.9191 / 2.9265
+     - -1.9191 / 2.9265
+   * - ``ahb_rdata[31]``, latest / earliest output
+     - 6.1387 / 5.3586
+     - 6.1352 / 5.3593
+
+These figures are ``func10g``. Paths into and out of the memories rest on
+their typical-only view with a 10% derate, so the figures that cross a memory
+are estimates. The models hold the clock-to-output delays without the
+block's 5% cell derate, so the chip must apply 0.95 and 1.05 to the block's
+cells. The models are timed with propagated clocks only. ``rst_n`` and
+``hresetn`` appear as clocked checks, and the chip must keep the block's
+``set_max_delay 9.98 -ignore_clock_latency`` on both reset nets. The models
+leave out the block's own clock-to-clock bounds, which need no arc at its
+pins.
+
+Resets and rate change
+----------------------
+
+``rst_n`` must be held for at least 200 ns and ``hresetn`` for at least
+100 ns, in either order. The rate change is a write of the rate register
+followed by the sequence in the Kingaroy-TPP specification (Rate change). The
+switch was simulated on the routed netlist with SDF delays at ss and ff
+(``make check_switch_timed``): no ``fmt_clk`` high phase shorter than 6.2375
+ns, no low phase shorter than the steady 10.24 Gb/s low phase at the same
+point, frames realigned within four crossings, and no timing-check violation
+but at synchronizer first stages. The steady low phase at the switch output
+is 5.398 ns at ss and 6.062 ns at ff, against a nominal 6.2375 ns, because the
+clock path falls slower than it rises.
+
+Scan
+----
+
+The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
+91 to 619 flops long (8,895 in all), shifted at 20 MHz on ``scan_clk`` with
+``scan_mode`` and ``scan_en`` high. The switch enable flops are the only flops
+outside the chains. Capture is not a timed mode (constraints document, Scan
+capture).
+
+Power grid
+----------
+
+The grid has met1 rails, met4 straps of 1.6 um every 56 um and met5 straps of
+1.6 um every 56 um, which are the block's supply pins. The power on the
+workload bench and the static drop, with ideal supplies at the 44 met5 pin
+shapes, are in the sign-off record (runs, s04). The chip's own drop adds to
+the block's, so the chip budget must leave the block at least its measured
+share of the 3% limit.
+
+What was run on the views
+-------------------------
+
+The abstract was read back beside the layout (size, every pin's name,
+direction, layer and shape, obstructions without a gap, supplies on met5
+alone). Each timing model was read back by OpenSTA and compared with the flat
+routed block at every port arc. Each stand-alone SDC was read back without a
+warning and gave the same worst setup and hold slack as the project SDC on
+the routed block. The abstract has not been placed in a chip, and no chip
+router or chip strap has been run against it.
