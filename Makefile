@@ -258,11 +258,16 @@ include tools/timed_checks.mk
 check:
 	FLOW_STAGE=final scripts/check_all.sh
 
-# sign-off from a clean build: the whole flow, the command and the own checks
+# sign-off from a clean build: the whole flow, the command and the own
+# checks, each of which runs whatever an earlier one gave; the status is that
+# of the worst
+SIGNOFF_OWN_CHECKS = clocks check_floorplan "checks CHECK_STAGE=final" "-j4 check_layout" \
+  check_switch_timed "views views_compare"
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 8
-	$(MAKE) clocks check_floorplan
-	$(MAKE) checks CHECK_STAGE=final
+	@status=0; signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
+	for target in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: make $$target failed"; status=1; }; \
+	done; exit $$status
 
 .PHONY: check signoff
 include flow/layout_checks.mk

@@ -165,9 +165,13 @@ switch was simulated on the routed netlist with SDF delays at ss and ff
 (``make check_switch_timed``): no ``fmt_clk`` high phase shorter than 6.2375
 ns, no low phase shorter than the steady 10.24 Gb/s low phase at the same
 point, frames realigned within four crossings, and no timing-check violation
-but at synchronizer first stages. The steady low phase at the switch output
-is 5.398 ns at ss and 6.062 ns at ff, against a nominal 6.2375 ns, because the
-clock path falls slower than it rises.
+but at synchronizer first stages (run r19). Frames were back at most 0.83
+crossings after the write. The switch adds no phase shorter than the steady
+ones, but the steady low phase at 10.24 Gb/s is already shorter than the
+nominal 6.2375 ns, because the clock path falls slower than it rises: 5.390 ns
+at the switch output and down to 5.245 ns at the east-end leaves at ss, 6.060
+and 5.995 ns at ff. High phases are 7.056 ns or more at ss and 6.408 ns or more
+at ff. The registers' own pulse-width checks pass.
 
 Scan
 ----

@@ -170,3 +170,13 @@ standard-cell area.
      - 0
      - 39,379, 762,629 with taps
      - `Eco stages and shift insertion <r15_clock_trim.rst>`_, `Area account <r19_area_account.rst>`_
+   * - s03
+     - de0a388
+     - whole sign-off run
+     - +0.145 (ss)
+     - 0
+     - +0.088 (ff)
+     - 0
+     - 0 (KLayout: none)
+     - 39,886, 726,114 (sign-off)
+     - `Whole sign-off run on the layout of r19 <s03_signoff.rst>`_
