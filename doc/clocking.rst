@@ -54,7 +54,9 @@ true clock.
    * - spine rows
      - middle band centre, ``core_clk`` 20 um above, ``fmt_clk`` 20 um below
    * - trunk rule
-     - ``clock_spine``, twice the width and three times the spacing of each layer
+     - ``clock_spine``, three times the spacing of each layer at its default
+       width, since a stage's delay comes from its driver and load and a wider
+       wire only adds capacitance
    * - trunk layers
      - met3 and met4, as for every clock net that reaches no register
    * - clock gates
@@ -71,11 +73,14 @@ is reached by one long wire (197 ps of slew at the typical corner). The tree
 builder bounds the skew of each tree to 0.25 ns. Without a bound it clocked the
 mask memory 1 ns before the registers of its own tap.
 
-A clock gate whose registers lie in several regions is copied into each of
-them, with its enable and test enable shared, so that no gated tree crosses a
-region boundary. Fewer than three registers in a region join the copy of the
-nearest region. The copies carry the gate's name with ``_r`` and the region
-number. The gates stand beside their gate tap, so that every gated tree starts
+A clock gate whose registers lie in several regions or bands is copied into
+each of them, with its enable and test enable shared, so that no gated tree
+crosses a region boundary or a macro row. A tree that spans two bands is
+routed through a channel that the tree builder does not see, and its slew
+broke the limit. Fewer than three registers in a band of a region join the
+copy of the nearest region in that band. The copies carry the gate's name with
+``_r``, the region number, and ``n`` or ``s`` for the north and south
+bands. The gates stand beside their gate tap, so that every gated tree starts
 at the spine like the register trees.
 
 The serializer's output registers (``ser_word``, ``ser_valid``, ``ser_first``)
@@ -115,11 +120,10 @@ gate then the rest. A cell that overshoots is taken out and a smaller one tried.
 
 The target is 3.5 ns. Where a point reaches its registers later than that, the
 latest one sets the common latency instead, so that the trees stay balanced.
-In the current layout the trees are balanced to 3.98 ns, set by the 78
-registers below the lane 4 history gate at the east end, with 242 pad cells
-and 49 gate copies. The next latest point reaches its registers at 3.93 ns, and
-every point east of region 6 lies within 0.2 ns of the latest: the spine's
-length sets the latency, about 0.4 ns for each stage. The tree
+In r19 the trees are balanced to 4.04 ns on placed wires, set by the
+registers of the north band's tap at the east end (``clock_core_tap9_north``),
+with 250 pad cells and 56 gate copies. The spine's length sets the latency,
+about 0.45 ns for each stage. The tree
 as built is listed in ``build/flow/cts/clock_tree.rpt`` (cells, pad counts, and
 for each point its latency before padding and the remaining difference).
 
@@ -129,6 +133,16 @@ than the placement estimate gives them, and a third of it is coupling. The
 roots of trees whose registers lie in the far bands drive up to 1.4 mm of
 routed wire, and some tree nets grow more where the router detours round
 crowded ground.
+
+The ``clock_trim`` stage therefore trims the pads on the routed database,
+timed in ``shift`` at the slow corner on extracted wires. Every point whose
+latest register lies past 4.40 ns (``CLOCK_TRIM_LIMIT``) loses the smallest pad
+step that covers the excess: a pad swapped for a shorter one or taken out,
+landing at most 0.25 ns below the limit, or 0.5 ns where the pad cells offer
+nothing finer. A pad that a spine feeds is left alone, since a change there
+reroutes the whole spine, which then comes out longer than its first route.
+The ``eco`` and ``eco_shift`` stages then repair hold and limits in
+``func10g`` and in ``shift``. On r19 the trim changed 115 pads.
 
 Limits
 ------
@@ -161,7 +175,8 @@ largest slew at a register clock pin without judging it. Sign-off holds it to
 Measured
 --------
 
-Final layout, extracted wires, in ns. Skew is the spread of the arrivals.
+Final layout of r19, extracted wires, in ns. Skew is the spread of the
+arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -173,35 +188,37 @@ Final layout, extracted wires, in ns. Skew is the spread of the arrivals.
      - ``hclk``
      - capture, hand-over, output skew
    * - ``func10g``, slow
-     - 3.917 to 4.430 (0.513)
-     - 4.001 to 4.357 (0.356)
-     - 4.121 to 4.263 (0.142)
-     - 3.949 to 3.960
-     - 0.414, 0.309, 0.236
+     - 3.782 to 4.288 (0.506)
+     - 3.926 to 4.221 (0.295)
+     - 3.926 to 4.126 (0.200)
+     - 4.014 to 4.020
+     - 0.382, 0.308, 0.200
    * - ``func10g``, fast
-     - 1.431 to 1.689 (0.258)
-     - 1.510 to 1.663 (0.153)
-     - 1.520 to 1.587 (0.066)
-     - 1.516 to 1.520
-     - 0.189, 0.162, 0.142
+     - 1.406 to 1.671 (0.265)
+     - 1.464 to 1.643 (0.179)
+     - 1.464 to 1.574 (0.109)
+     - 1.544 to 1.546
+     - 0.193, 0.120, 0.109
    * - ``func5g``, slow
-     - 3.917 to 4.430 (0.513)
-     - 4.001 to 4.357 (0.356)
-     - 4.175 to 4.316 (0.142)
-     - 3.949 to 3.960
-     - 0.414, 0.309, 0.183
+     - 3.782 to 4.288 (0.506)
+     - 3.946 to 4.221 (0.275)
+     - 3.980 to 4.180 (0.200)
+     - 4.014 to 4.020
+     - 0.382, 0.308, 0.221
    * - ``func5g``, fast
-     - 1.431 to 1.689 (0.258)
-     - 1.510 to 1.663 (0.153)
-     - 1.541 to 1.607 (0.066)
-     - 1.516 to 1.520
-     - 0.189, 0.162, 0.122
+     - 1.406 to 1.671 (0.265)
+     - 1.484 to 1.643 (0.159)
+     - 1.484 to 1.594 (0.109)
+     - 1.544 to 1.546
+     - 0.193, 0.120, 0.109
 
-In ``shift`` the registers are clocked from 4.172 to 4.685 ns (0.513) at the
-slow corner and from 1.529 to 1.787 ns (0.258) at the fast one.
+In ``shift`` the registers are clocked from 4.044 to 4.550 ns (0.506) at the
+slow corner and from 1.507 to 1.772 ns (0.265) at the fast one.
 
 Every skew limit is met in every mode at both corners, and the insertion limit
 in the functional modes at both corners and in ``shift`` at the fast corner.
-In ``shift`` the insertion limit is missed by 0.18 ns at the slow
-corner: the scan clock passes its port buffer and the multiplexers on top of
-the trees' common latency (runs r06 and r07).
+In ``shift`` the insertion limit is missed by 0.05 ns at the slow corner, at
+the east end of the core spine, whose natural latency carries the scan
+clock's port buffer and multiplexer on top of five spine stages
+(``runs/r15_clock_trim.rst``). The report lists the stages to the latest
+register of each clock.
