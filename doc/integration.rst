@@ -186,11 +186,12 @@ Power grid
 ----------
 
 The grid has met1 rails, met4 straps of 1.6 um every 56 um and met5 straps of
-1.6 um every 56 um, which are the block's supply pins. The power on the
-workload bench and the static drop, with ideal supplies at the 44 met5 pin
-shapes, are in the sign-off record (runs, s04). The chip's own drop adds to
-the block's, so the chip budget must leave the block at least its measured
-share of the 3% limit.
+1.6 um every 56 um, which are the block's supply pins. On the workload bench
+at tt the block takes 292.6 mW (171.0 mW in the memories, 30.1 mW in the
+clock trees), and the static drop with ideal supplies at the 44 met5 pin
+shapes is 0.108% (1.94 mV) on ``VSS`` and 0.092% on ``VDD`` (run s04). The
+chip's own drop adds to the block's, so the chip budget must leave the block
+at least this share of the 3% limit.
 
 What was run on the views
 -------------------------

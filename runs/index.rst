@@ -180,3 +180,13 @@ standard-cell area.
      - 0 (KLayout: none)
      - 39,886, 726,114 (sign-off)
      - `Whole sign-off run on the layout of r19 <s03_signoff.rst>`_
+   * - s04
+     - 12f5250
+     - release run, ``make signoff`` from a clean checkout
+     - +0.145 (ss)
+     - 0
+     - +0.088 (ff)
+     - 0
+     - 0 (KLayout: none)
+     - 39,886, 726,114 (sign-off)
+     - `Release run from a clean checkout <s04_release.rst>`_
