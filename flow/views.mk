@@ -115,13 +115,13 @@ endef
 # constraints that stand alone, each read back against the project's
 define views_sdc_rule
 $(VIEWS)/sdc/$(DESIGN)_$(1)_$(2).sdc $(VIEWS_CHECKS)/sdc/$(1)_$(2)_reference.rpt $(VIEWS_CHECKS)/sdc/$(1)_$(2)_reference.sdc &: \
-    $(VIEWS_INPUTS) $(VIEWS_SOURCE)/$(DESIGN)_$(2).spef scripts/standalone_sdc.tcl $(SDC_FILES)
+    $(VIEWS_INPUTS) $(VIEWS_SOURCE)/$(DESIGN)_$(2).spef scripts/standalone_sdc.tcl $(FLOW_SCRIPTS)/slack_figures.tcl $(SDC_FILES)
 	@mkdir -p $(VIEWS)/sdc $(VIEWS_CHECKS)/sdc
 	$$(call views_session,VIEWS_MODE=$(1) CORNER=$(2) VIEWS_SPEF=$(VIEWS_SOURCE)/$(DESIGN)_$(2).spef \
 	  VIEWS_SDC=$(VIEWS)/sdc/$(DESIGN)_$(1)_$(2).sdc VIEWS_SDC_REFERENCE=$(VIEWS_CHECKS)/sdc/$(1)_$(2)_reference \
 	  STAGE_INPUT=$(VIEWS_DB),scripts/standalone_sdc.tcl,sdc_$(1)_$(2))
 
-$(VIEWS_CHECKS)/sdc/$(1)_$(2).rpt: $(VIEWS)/sdc/$(DESIGN)_$(1)_$(2).sdc $(FLOW_SCRIPTS)/views_sdc_check.tcl
+$(VIEWS_CHECKS)/sdc/$(1)_$(2).rpt: $(VIEWS)/sdc/$(DESIGN)_$(1)_$(2).sdc $(FLOW_SCRIPTS)/views_sdc_check.tcl $(FLOW_SCRIPTS)/slack_figures.tcl
 	$$(call views_session,CORNER=$(2) VIEWS_SPEF=$(VIEWS_SOURCE)/$(DESIGN)_$(2).spef VIEWS_SDC=$$< \
 	  VIEWS_SDC_REFERENCE=$(VIEWS_CHECKS)/sdc/$(1)_$(2)_reference VIEWS_SDC_CHECK=$$@.new \
 	  STAGE_INPUT=$(VIEWS_DB),$(FLOW_SCRIPTS)/views_sdc_check.tcl,sdc_check_$(1)_$(2))

@@ -455,32 +455,9 @@ foreach entry $recorded {
 close $handle
 
 # the figures that the written file must give back
-
-proc worst {group delay} {
-  set paths [find_timing_paths -path_group $group -path_delay $delay -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return none
-  }
-  return [format %.4f [get_property [lindex $paths 0] slack]]
-}
-
-proc worst_through {option ports delay} {
-  set paths [find_timing_paths $option $ports -path_delay $delay -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return none
-  }
-  return [format %.4f [get_property [lindex $paths 0] slack]]
-}
-
-set inputs [all_inputs -no_clocks]
+source $::env(FLOW_SCRIPTS)/slack_figures.tcl
 set handle [open $reference.rpt w]
-puts $handle [format "all setup %.4f hold %.4f" [worst_slack -max] [worst_slack -min]]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  puts $handle [format "%s setup %s hold %s" $name [worst $name max] [worst $name min]]
-}
-puts $handle [format "inputs setup %s hold %s" [worst_through -from $inputs max] [worst_through -from $inputs min]]
-puts $handle [format "outputs setup %s hold %s" [worst_through -to [all_outputs] max] [worst_through -to [all_outputs] min]]
+puts $handle [slack_figures]
 close $handle
 write_sdc -no_timestamp $reference.sdc
 

@@ -51,21 +51,7 @@ foreach line [split $messages \n] {
 
 # the same worst slack as the project constraints
 
-proc worst {group delay} {
-  set paths [find_timing_paths -path_group $group -path_delay $delay -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return none
-  }
-  return [format %.4f [get_property [lindex $paths 0] slack]]
-}
-
-proc worst_through {option ports delay} {
-  set paths [find_timing_paths $option $ports -path_delay $delay -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return none
-  }
-  return [format %.4f [get_property [lindex $paths 0] slack]]
-}
+source $::env(FLOW_SCRIPTS)/slack_figures.tcl
 
 proc worst_at_port {group delay} {
   set path [lindex [find_timing_paths -path_group $group -path_delay $delay -group_path_count 1] 0]
@@ -75,14 +61,7 @@ proc worst_at_port {group delay} {
   return [expr {[get_property [get_property $path startpoint] is_port] || [get_property [get_property $path endpoint] is_port]}]
 }
 
-set inputs [all_inputs -no_clocks]
-set figures [format "all setup %.4f hold %.4f" [worst_slack -max] [worst_slack -min]]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  append figures \n [format "%s setup %s hold %s" $name [worst $name max] [worst $name min]]
-}
-append figures \n [format "inputs setup %s hold %s" [worst_through -from $inputs max] [worst_through -from $inputs min]]
-append figures \n [format "outputs setup %s hold %s" [worst_through -to [all_outputs] max] [worst_through -to [all_outputs] min]]
+set figures [slack_figures]
 
 set handle [open $reference.rpt]
 set expected [string trim [read $handle]]
