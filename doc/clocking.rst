@@ -142,7 +142,7 @@ landing at most 0.25 ns below the limit, or 0.5 ns where the pad cells offer
 nothing finer. A pad that a spine feeds is left alone, since a change there
 reroutes the whole spine, which then comes out longer than its first route.
 The ``eco`` and ``eco_shift`` stages then repair hold and limits in
-``func10g`` and in ``shift``. On r19 the trim changed 115 pads.
+``func10g`` and in ``shift``. On r19 the trim changed 86 pads.
 
 Limits
 ------

@@ -211,7 +211,12 @@ proc on_spine {pad} {
   return 0
 }
 dict for {point chain} $chains {
-  dict set chains $point [lsearch -all -inline -not -exact [lmap pad $chain {expr {[on_spine $pad] ? "" : $pad}}] ""]
+  dict set chains $point [lmap pad $chain {
+    if {[on_spine $pad]} {
+      continue
+    }
+    set pad
+  }]
 }
 
 dict for {point chain} $chains {
