@@ -153,38 +153,55 @@ $(FLOW)/area/%.txt: $(FLOW)/%/$(DESIGN).odb scripts/area_account.tcl
 CLOCK_MODES = func10g func5g shift
 CLOCK_CORNERS = slow fast
 CLOCK_CASES = $(foreach m,$(CLOCK_MODES),$(foreach c,$(CLOCK_CORNERS),$(m)_$(c)))
+CLOCK_PENDING = signoff/pending
 clocks: $(foreach c,$(CLOCK_CASES),$(FLOW)/clocks/$(c).rpt)
 clocks_cts: $(foreach c,$(CLOCK_CASES),$(FLOW)/clocks_cts/$(c).rpt)
 
+# clock_report_env(database, parasitics, pending list)
+clock_report_env = STAGE_INPUT=$(1) CLOCK_SPEF=$(2) CLOCK_PENDING=$(3) ESTIMATE_HOOK=$(ESTIMATE_HOOK)
+
 define clock_report
 	@mkdir -p $(@D)
-	CLOCK_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CLOCK_REPORT=$@.new STAGE_INPUT=$(1) \
-	  CLOCK_SPEF=$(2) ESTIMATE_HOOK=$(ESTIMATE_HOOK) $(call pnr_run,scripts/clock_report.tcl,$(@D)/$*.log) || { tail -3 $(@D)/$*.log; exit 1; }
+	CLOCK_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CLOCK_REPORT=$@.new $(call clock_report_env,$(1),$(2),$(CLOCK_PENDING)) \
+	  $(call pnr_run,scripts/clock_report.tcl,$(@D)/$*.log) || { sed -n '4,/^$$/p' $@.new 2>/dev/null; tail -3 $(@D)/$*.log; exit 1; }
 	@mv $@.new $@
 	@sed -n '4,/^$$/p' $@
 endef
 
-$(FLOW)/clocks/%.rpt: $(FLOW)/final/$(DESIGN).odb scripts/clock_report.tcl $(SDC_FILES)
+$(FLOW)/clocks/%.rpt: $(FLOW)/final/$(DESIGN).odb scripts/clock_report.tcl $(SDC_FILES) $(CLOCK_PENDING)
 	$(call clock_report,$(FLOW)/final/$(DESIGN).odb,$(FLOW)/final/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef)
 
-$(FLOW)/clocks_cts/%.rpt: $(FLOW)/cts_repair/$(DESIGN).odb scripts/clock_report.tcl $(SDC_FILES)
+$(FLOW)/clocks_cts/%.rpt: $(FLOW)/cts_repair/$(DESIGN).odb scripts/clock_report.tcl $(SDC_FILES) $(CLOCK_PENDING)
 	$(call clock_report,$(FLOW)/cts_repair/$(DESIGN).odb,)
 
-# the report fails on a limit made tighter than the tree can meet
+# the report fails on a limit made tighter than the tree can meet, each
+# case with a pending list that holds every other item, and on missing
+# parasitics or pending list
+CLOCK_BAD = $(FLOW)/clocks_bad
+CLOCK_ITEMS = skew insertion
+
+# clock_bad_case(name, mode, corner, limit setting, item)
+define clock_bad_case
+	@printf 'clock_report.%s accepted in this case\n' $(filter-out $(5),$(CLOCK_ITEMS)) > $(CLOCK_BAD)/$(1).pending
+	@if CLOCK_MODE=$(2) CORNER=$(3) CLOCK_REPORT=$(CLOCK_BAD)/$(1).rpt $(call clock_report_env,$<,,$(CLOCK_BAD)/$(1).pending) $(4) \
+	  $(call pnr_run,scripts/clock_report.tcl,$(CLOCK_BAD)/$(1).log); then \
+	  echo "error: the clock report passed with $(4)"; exit 1; fi
+	@grep '^FAIL *$(5) ' $(CLOCK_BAD)/$(1).rpt || { echo "error: the clock report failed with $(4) but not on $(5)"; exit 1; }
+endef
+
 clocks_bad: $(FLOW)/cts_repair/$(DESIGN).odb
-	@mkdir -p $(FLOW)/clocks_bad
-	@if ESTIMATE_HOOK=$(ESTIMATE_HOOK) CLOCK_MODE=func10g CORNER=slow CLOCK_SKEW_LIMIT=0.05 CLOCK_REPORT=$(FLOW)/clocks_bad/skew.rpt \
-	  STAGE_INPUT=$< $(call pnr_run,scripts/clock_report.tcl,$(FLOW)/clocks_bad/skew.log); then \
-	  echo "error: the clock report passed a skew limit of 0.05 ns"; exit 1; fi
-	@if ESTIMATE_HOOK=$(ESTIMATE_HOOK) CLOCK_MODE=shift CORNER=fast CLOCK_INSERTION_LIMIT=1.0 CLOCK_REPORT=$(FLOW)/clocks_bad/insertion.rpt \
-	  STAGE_INPUT=$< $(call pnr_run,scripts/clock_report.tcl,$(FLOW)/clocks_bad/insertion.log); then \
-	  echo "error: the clock report passed an insertion limit of 1.0 ns"; exit 1; fi
-	@if CLOCK_MODE=func10g CORNER=slow CLOCK_SPEF=$(FLOW)/clocks_bad/missing.spef CLOCK_REPORT=$(FLOW)/clocks_bad/spef.rpt \
-	  STAGE_INPUT=$< $(call pnr_run,scripts/clock_report.tcl,$(FLOW)/clocks_bad/spef.log); then \
+	@mkdir -p $(CLOCK_BAD)
+	$(call clock_bad_case,skew,func10g,slow,CLOCK_SKEW_LIMIT=0.05,skew)
+	$(call clock_bad_case,insertion,shift,fast,CLOCK_INSERTION_LIMIT=1.0,insertion)
+	@if CLOCK_MODE=func10g CORNER=slow CLOCK_REPORT=$(CLOCK_BAD)/spef.rpt \
+	  $(call clock_report_env,$<,$(CLOCK_BAD)/missing.spef,$(CLOCK_PENDING)) $(call pnr_run,scripts/clock_report.tcl,$(CLOCK_BAD)/spef.log); then \
 	  echo "error: the clock report passed without its parasitics"; exit 1; fi
-	@grep -h 'FAIL' $(FLOW)/clocks_bad/skew.rpt $(FLOW)/clocks_bad/insertion.rpt
-	@tail -1 $(FLOW)/clocks_bad/spef.log
-	@echo "clock report fails on a tight skew limit, a tight insertion limit and missing parasitics"
+	@grep 'parasitics .* not found' $(CLOCK_BAD)/spef.log
+	@if CLOCK_MODE=func10g CORNER=slow CLOCK_REPORT=$(CLOCK_BAD)/pending.rpt \
+	  $(call clock_report_env,$<,,$(CLOCK_BAD)/missing.pending) $(call pnr_run,scripts/clock_report.tcl,$(CLOCK_BAD)/pending.log); then \
+	  echo "error: the clock report passed without its pending list"; exit 1; fi
+	@grep 'pending list .* unreadable' $(CLOCK_BAD)/pending.log
+	@echo "clock report fails on a tight skew or insertion limit and on missing parasitics or pending list"
 
 # timing of the final layout in every mode at both corners, on extracted wires
 timing: $(foreach c,$(CLOCK_CASES),$(FLOW)/timing/$(c).rpt)

@@ -6,6 +6,33 @@ set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
 set out $::env(CLOCK_REPORT)
 
+# misses that the pending list accepts, by item
+set items {skew insertion}
+set pending [dict create]
+set pending_file $::env(CLOCK_PENDING)
+if {[catch {open $pending_file r} channel]} {
+  error "clock_report: pending list $pending_file unreadable: $channel"
+}
+set number 0
+foreach line [split [read $channel] "\n"] {
+  incr number
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(\S.*)$} $line -> key reason]} {
+    error "clock_report: $pending_file line $number has no reason: $line"
+  }
+  if {![string match clock_report.* $key]} {
+    continue
+  }
+  set item [string range $key [string length clock_report.] end]
+  if {$item ni $items} {
+    error "clock_report: $pending_file line $number names no item of the clock report: $key"
+  }
+  dict set pending $item [string trim $reason]
+}
+close $channel
+
 set ::clock_tree_built 1
 load_timing $mode
 set_propagated_clock [all_clocks]
@@ -22,18 +49,33 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set parasitics "estimated from the placement"
 }
 
-set failures 0
-set lines {}
+# worst figure of each item
+foreach item $items {
+  set worst($item) ""
+}
 
-proc arrival {pin} {
-  set value [get_property $pin arrival_max_rise]
+proc judge {item figure limit} {
+  if {$::worst($item) eq "" || $figure - $limit > [lindex $::worst($item) 0] - [lindex $::worst($item) 1]} {
+    set ::worst($item) [list $figure $limit]
+  }
+  if {$figure > $limit} {
+    return miss
+  }
+  return pass
+}
+
+proc arrival {pin {edge rise} {side max}} {
+  set value [get_property $pin arrival_${side}_$edge]
   if {![string is double -strict $value] || abs($value) > 1e6} {
     error "clock_report: no clock arrival at [get_full_name $pin] ($value)"
   }
   return $value
 }
 
-proc spread {name pins limit} {
+set lines {}
+set details {}
+
+proc spread {name pins} {
   if {[llength $pins] == 0} {
     error "clock_report: $name has no clock pins"
   }
@@ -43,22 +85,17 @@ proc spread {name pins limit} {
     set value [arrival $pin]
     if {$value < $low} {
       set low $value
-      set early [get_full_name $pin]
+      set ::earliest_pin $pin
     }
     if {$value > $high} {
       set high $value
-      set late [get_full_name $pin]
       set ::latest_pin $pin
     }
   }
   set skew [expr {$high - $low}]
-  set status pass
-  if {$skew > $limit} {
-    set status FAIL
-    incr ::failures
-  }
-  lappend ::lines [format "%-34s %6d %8.3f %8.3f %8.3f %8.3f  %s" $name [llength $pins] $low $high $skew $limit $status]
-  lappend ::details "$name earliest $early latest $late"
+  set status [judge skew $skew $::skew_limit]
+  lappend ::lines [format "%-34s %6d %8.3f %8.3f %8.3f %8.3f  %s" $name [llength $pins] $low $high $skew $::skew_limit $status]
+  lappend ::details "$name earliest [get_full_name $::earliest_pin] latest [get_full_name $::latest_pin]"
   return [list $low $high]
 }
 
@@ -110,9 +147,9 @@ if {[llength $enables] != 2} {
   error "clock_report: expected the two switch enable flops, found [llength $enables]"
 }
 
-# the stages from the clock port to one register, walked back through the
-# drivers; a gate's or flop's clock input is followed, elsewhere the input
-# with the latest clock arrival, since held inputs carry none
+# walk back from a register clock pin through the drivers: a gate's or
+# flop's clock input is followed, elsewhere the input with the latest clock
+# arrival, since held inputs carry none
 proc stage_kind {name master} {
   foreach {pattern kind} {
     {u_clocks.u_*_tmux} "test multiplexer"
@@ -139,63 +176,156 @@ proc stage_kind {name master} {
   return "other"
 }
 
-proc clock_stages {pin} {
-  set rows {}
-  set current $pin
-  set edge rise
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [get_nets -quiet -of_objects $current]
+proc driver_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  set key [get_full_name $net]
+  if {![info exists ::drivers($key)]} {
     set driver ""
     foreach other [get_pins -quiet -of_objects $net] {
       if {[get_property $other direction] eq "output"} {
-        set driver $other
+        set driver [list pin $other]
       }
     }
     if {$driver eq ""} {
       set port [get_ports -quiet -of_objects $net]
       if {$port eq ""} {
-        error "clock_report: no driver of [get_full_name $current]"
+        error "clock_report: no driver of [get_full_name $pin]"
       }
-      set rows [linsert $rows 0 [list port [get_full_name $port] "" [get_property $port arrival_max_$edge]]]
-      return $rows
+      set driver [list port $port]
+    }
+    set ::drivers($key) $driver
+  }
+  return $::drivers($key)
+}
+
+proc clock_input {cell edge} {
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $input lib_pin_name] eq "CLK"} {
+      return $input
+    }
+  }
+  set next ""
+  set latest -1e9
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[llength [get_property $input clocks]] == 0} {
+      continue
+    }
+    set value [get_property $input arrival_max_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e6 && $value > $latest} {
+      set latest $value
+      set next $input
+    }
+  }
+  if {$next eq ""} {
+    error "clock_report: no clock input on [get_full_name $cell]"
+  }
+  return $next
+}
+
+proc other_edge {edge} {
+  return [expr {$edge eq "rise" ? "fall" : "rise"}]
+}
+
+# each row: kind, cell, master, rise and fall arrival at its output, and the
+# transition there that the register's rising edge comes from
+proc clock_stages {pin} {
+  set rows {}
+  set current $pin
+  set edge rise
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [driver_of $current] type driver
+    if {$type eq "port"} {
+      return [linsert $rows 0 [list port [get_full_name $driver] "" \
+        [arrival $driver rise] [arrival $driver fall] $edge]]
     }
     set cell [get_cells -of_objects $driver]
     set name [get_full_name $cell]
     set master [get_property [get_lib_cells -of_objects $cell] name]
-    set at [get_property $driver arrival_max_$edge]
-    if {![string is double -strict $at] || abs($at) > 1e6} {
-      error "clock_report: no clock arrival at [get_full_name $driver]"
-    }
-    set rows [linsert $rows 0 [list [stage_kind $name $master] $name $master $at]]
-    # an inverter passes the other edge
+    set rows [linsert $rows 0 [list [stage_kind $name $master] $name $master \
+      [arrival $driver rise] [arrival $driver fall] $edge]]
     if {[string match *inv* $master]} {
-      set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+      set edge [other_edge $edge]
     }
-    set next ""
-    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[get_property $input lib_pin_name] eq "CLK"} {
-        set next $input
-      }
-    }
-    if {$next eq ""} {
-      set latest -1e9
-      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[llength [get_property $input clocks]] == 0} {
-          continue
-        }
-        set value [get_property $input arrival_max_$edge]
-        if {[string is double -strict $value] && abs($value) < 1e6 && $value > $latest} {
-          set latest $value
-          set next $input
-        }
-      }
-    }
-    if {$next eq ""} {
-      error "clock_report: no clock input on $name"
-    }
-    set current $next
+    set current [clock_input $cell $edge]
   }
   error "clock_report: no clock port within 64 stages of [get_full_name $pin]"
+}
+
+# increments follow each transition back to the one that made it; stretch
+# is how much the stage lengthens the high phase at the register
+proc stage_table {rows register} {
+  set table {}
+  lappend rows [list register [get_full_name $register] "" [arrival $register rise] [arrival $register fall] rise]
+  set previous ""
+  foreach row $rows {
+    lassign $row kind cell master rise fall edge
+    set at(rise) $rise
+    set at(fall) $fall
+    if {$previous eq ""} {
+      set step(rise) 0.0
+      set step(fall) 0.0
+    } else {
+      lassign $previous before(rise) before(fall) before_edge
+      foreach transition {rise fall} {
+        set source [expr {$edge eq $before_edge ? $transition : [other_edge $transition]}]
+        set step($transition) [expr {$at($transition) - $before($source)}]
+      }
+    }
+    set stretch [expr {$step([other_edge $edge]) - $step($edge)}]
+    lappend table [format "  %-17s %-48s %-32s %8.3f %8.3f %8.3f %8.3f %8.3f" $kind $cell \
+      [string map {sky130_fd_sc_hd__ {}} $master] $rise $fall $step(rise) $step(fall) $stretch]
+    set previous [list $rise $fall $edge]
+  }
+  return $table
+}
+
+# pad delay summed from the port to one register, each pad's own cell
+# delay on the transition that clocks the register; pads above a pin are
+# kept, since most registers share them
+proc pad_sum {pin clock} {
+  set chain {}
+  set current $pin
+  set edge rise
+  set base {0.0 0}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    lassign [driver_of $current] type driver
+    if {$type eq "port"} {
+      break
+    }
+    set key "[get_full_name $driver] $edge"
+    if {[info exists ::pad_sums($clock,$key)]} {
+      set base $::pad_sums($clock,$key)
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    set input_edge $edge
+    if {[string match *inv* $master]} {
+      set input_edge [other_edge $edge]
+    }
+    set input [clock_input $cell $input_edge]
+    set delay ""
+    if {[string match clock_pad* [get_full_name $cell]]} {
+      set delay [expr {[arrival $driver $edge] - [arrival $input $input_edge]}]
+      dict set ::pads_of($clock) [get_full_name $cell] 1
+    }
+    lappend chain [list $key $delay]
+    set current $input
+    set edge $input_edge
+  }
+  if {$depth == 64} {
+    error "clock_report: no clock port within 64 stages of [get_full_name $pin]"
+  }
+  lassign $base sum count
+  foreach link [lreverse $chain] {
+    lassign $link key delay
+    if {$delay ne ""} {
+      set sum [expr {$sum + $delay}]
+      incr count
+    }
+    set ::pad_sums($clock,$key) [list $sum $count]
+  }
+  return [list $sum $count]
 }
 
 set clocks {}
@@ -208,9 +338,9 @@ if {[llength $clocks] == 0} {
   error "clock_report: mode $mode defines no clock"
 }
 
-# each domain, and its insertion from the clock's port
-set details {}
+# each domain, its insertion from the clock's port, and its pads
 set insertion {}
+set pad_lines {}
 foreach clock $clocks {
   set name [get_name $clock]
   set pins {}
@@ -223,17 +353,24 @@ foreach clock $clocks {
     }
   }
   set domain($name) $pins
-  lassign [spread "domain $name" $pins $skew_limit] low high
-  set stages($name) [list $latest_pin [clock_stages $latest_pin]]
-  set status pass
-  if {$high > $insertion_limit} {
-    set status FAIL
-    incr failures
-  }
+  lassign [spread "domain $name" $pins] low high
+  set ends($name) [list $earliest_pin $latest_pin]
+  set status [judge insertion $high $insertion_limit]
   lappend insertion [format "%-34s %8.3f %8.3f %8.3f  %s" "insertion $name" $low $high $insertion_limit $status]
   foreach pin $enable_pins {
     lappend details [format "switch enable %s: its clock pin rises at %.3f ns, on the leg's falling edge, outside the skew" [get_full_name $pin] [arrival $pin]]
   }
+
+  set pads_of($name) [dict create]
+  set largest {-1.0 0}
+  foreach pin $pins {
+    set sum [pad_sum $pin $name]
+    if {[lindex $sum 0] > [lindex $largest 0]} {
+      set largest $sum
+      set padded [get_full_name $pin]
+    }
+  }
+  lappend pad_lines [format "%-10s %6d %8.3f %6d  %s" $name [dict size $pads_of($name)] {*}$largest $padded]
 }
 
 # registers at both ends of the crossings between the trees
@@ -263,7 +400,7 @@ foreach crossing $crossings {
       lappend objects [get_pins $pin]
     }
   }
-  spread "$title $from->$to" $objects $skew_limit
+  spread "$title $from->$to" $objects
 }
 
 # in shift every register shares scan_clk
@@ -272,7 +409,7 @@ if {$mode eq "shift"} {
   foreach clock $clocks {
     set all [concat $all $domain([get_name $clock])]
   }
-  spread "shift, all registers" $all $skew_limit
+  spread "shift, all registers" $all
 }
 
 # slew at the clock pins of the registers, for the record
@@ -283,9 +420,53 @@ foreach clock $clocks {
   }
 }
 
+# pad cells by master
+set pad_masters [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clock_pad* [$inst getName]]} {
+    dict incr pad_masters [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+  }
+}
+
+# items against the pending list
+set failures 0
+set listed 0
+set verdicts {}
+foreach item $items {
+  if {$worst($item) eq ""} {
+    lappend verdicts [format "%-8s %-12s %8s %8s  %s" - $item - - "not judged in $mode"]
+    continue
+  }
+  lassign $worst($item) figure limit
+  set line [format "%-12s %8.3f %8.3f" $item $figure $limit]
+  if {$figure <= $limit} {
+    lappend verdicts "PASS     $line"
+    if {[dict exists $pending $item]} {
+      lappend verdicts "    listed as pending, met in $mode at $corner"
+    }
+  } elseif {[dict exists $pending $item]} {
+    incr listed
+    lappend verdicts "PENDING  $line"
+    lappend verdicts "    [dict get $pending $item]"
+  } else {
+    incr failures
+    lappend verdicts "FAIL     $line"
+  }
+}
+
 set file [open $out w]
 puts $file "mode $mode corner $corner parasitics $parasitics"
 puts $file "arrivals are late (setup) clock arrivals in ns, derates included"
+puts $file ""
+puts $file [format "%-8s %-12s %8s %8s" status item figure limit]
+foreach line $verdicts {
+  puts $file $line
+}
+if {$failures > 0} {
+  puts $file "result FAIL $failures"
+} else {
+  puts $file "result pass, $listed pending"
+}
 puts $file ""
 puts $file [format "%-34s %6s %8s %8s %8s %8s  %s" group pins min_ns max_ns skew_ns limit status]
 foreach line $lines {
@@ -297,34 +478,40 @@ foreach line $insertion {
   puts $file $line
 }
 puts $file ""
+set count 0
+dict for {master number} $pad_masters {
+  incr count $number
+}
+puts $file "pad cells $count: [join [lmap {master number} $pad_masters {format "%s %d" $master $number}] {, }]"
+puts $file "largest sum of pad cell delay from the port to a register"
+puts $file [format "%-10s %6s %8s %6s  %s" clock pads pad_ns on_path register]
+foreach line $pad_lines {
+  puts $file $line
+}
+puts $file ""
 puts $file [format "clock_pin_slew_max_ns %.3f" $worst_slew]
 foreach line $details {
   puts $file $line
 }
 puts $file ""
+puts $file "stage tables: rise and fall are the late arrivals of each stage output's rising and falling transitions,"
+puts $file "those from the port's falling edge half a period on; each increment follows its transition back to the one"
+puts $file "that made it, across an inverter the other one; stretch is what the stage adds to the register's high phase"
+puts $file ""
 foreach clock $clocks {
   set name [get_name $clock]
-  lassign $stages($name) register rows
-  puts $file "stages of $name to its latest register [get_full_name $register]"
-  puts $file [format "  %-17s %-48s %-30s %8s %8s" stage cell master at_ns incr_ns]
-  set previous 0.0
-  foreach row $rows {
-    lassign $row kind cell master at
-    puts $file [format "  %-17s %-48s %-30s %8.3f %8.3f" $kind $cell $master $at [expr {$at - $previous}]]
-    set previous $at
+  foreach register $ends($name) end {earliest latest} {
+    puts $file "stages of $name to its $end register [get_full_name $register]"
+    puts $file [format "  %-17s %-48s %-32s %8s %8s %8s %8s %8s" stage cell master rise_ns fall_ns rise_inc fall_inc stretch]
+    foreach line [stage_table [clock_stages $register] $register] {
+      puts $file $line
+    }
+    puts $file ""
   }
-  set at [arrival $register]
-  puts $file [format "  %-17s %-48s %-30s %8.3f %8.3f" register [get_full_name $register] "" $at [expr {$at - $previous}]]
-  puts $file ""
-}
-if {$failures > 0} {
-  puts $file "result FAIL $failures"
-} else {
-  puts $file "result pass"
 }
 close $file
 
 if {$failures > 0} {
-  puts "clock_report: $failures limits missed in $mode at $corner, see $out"
+  puts "clock_report: $failures items failed in $mode at $corner, see $out"
   exit 1
 }
