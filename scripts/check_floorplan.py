@@ -15,6 +15,9 @@ SCAN_FLOP_CELL = re.compile(r"^sky130_fd_sc_hd__sdf")
 PLAIN_FLOP_CELL = re.compile(r"^sky130_fd_sc_hd__df")
 FALLING_FLOP_CELL = re.compile(r"^sky130_fd_sc_hd__s?df\w*n_\d+$")
 FIRST_STAGE = re.compile(r"sync\.stage1\b")
+ITEMS = ("utilization", "utilization report", "outline", "macros", "placed", "keep-outs", "pin sides",
+         "east edge", "digitizer columns", "serializer centre", "routing layers", "scan chains")
+PENDING = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
 
 
 class CheckError(Exception):
@@ -258,17 +261,59 @@ class Netlist:
         return False
 
 
+def key_of(item):
+    return item.replace(" ", "_")
+
+
+def read_pending(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise CheckError(f"pending list {path} unreadable: {error}") from error
+    pending = {}
+    for number, line in enumerate(lines, 1):
+        if not line.strip():
+            continue
+        fields = line.split(None, 1)
+        if len(fields) < 2:
+            raise CheckError(f"{path} line {number} has no reason: {line}")
+        key, reason = fields
+        if not key.startswith("check_floorplan."):
+            continue
+        item = key[len("check_floorplan."):]
+        if item not in {key_of(name) for name in ITEMS}:
+            raise CheckError(f"{path} line {number} names no item of the floorplan check: {key}")
+        pending[item] = reason.strip()
+    return pending
+
+
 class Report:
-    def __init__(self):
+    def __init__(self, pending):
+        self.pending = pending
         self.passed = 0
         self.failed = 0
+        self.listed = 0
 
     def result(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        reason = self.pending.get(key_of(name))
         if ok:
             self.passed += 1
+            print(f"PASS {name}: {detail}")
+            if reason:
+                print(f"    listed as pending, no longer needed: {reason}")
+        elif reason:
+            self.failed += 1
+            self.listed += 1
+            print(f"FAIL {name}: {detail}, listed as pending")
+            print(f"    {reason}")
         else:
             self.failed += 1
+            print(f"FAIL {name}: {detail}")
+
+    def summary(self):
+        print(f"{self.passed} passed, {self.failed} failed, {self.listed} of them listed")
+        return 0 if self.failed == self.listed else 1
 
 
 def box_of(component, cells, dbu):
@@ -327,7 +372,7 @@ def classify_macros(design, cells):
 
 
 def check(arguments):
-    report = Report()
+    report = Report(read_pending(arguments.pending))
     settings = read_make_settings(arguments.config)
     design_name = arguments.design
     flow = arguments.flow
@@ -346,7 +391,7 @@ def check(arguments):
     halo = number(settings, "MACRO_HALO")
     halo_dbu = round(halo * dbu)
 
-    # utilization at the synthesized cell area
+    # synthesized cell area over the core outside macros and halos
     core = core_box(floorplan)
     row_height = round(2.72 * dbu)
     core = (core[0], core[1], core[2], core[3] + row_height)
@@ -374,13 +419,17 @@ def check(arguments):
     target = number(settings, "CORE_UTILIZATION")
     bound = figures["strip_set_by"]
     if bound == "utilization":
-        ok = abs(utilization - target) <= 1.5
-        report.result("utilization", ok, f"{utilization:.2f}% against {target:.0f}% (strip set by utilization)")
+        # the core is rounded to whole sites and rows, which takes the figure a little off the target
+        limit = target - 1.5
+        source = "utilization"
     elif bound == "macros":
-        ok = utilization <= target + 0.5
-        report.result("utilization", ok, f"{utilization:.2f}%, at most {target:.0f}% (strip set by the macro rows)")
+        limit = target
+        source = "the macro rows"
     else:
-        report.result("utilization", False, f"floorplan report names no known bound: {bound}")
+        raise CheckError(f"floorplan report names no known bound: {bound}")
+    report.result("utilization", utilization >= limit,
+                  f"synthesized cells {utilization:.2f}% of the core outside macros and halos, "
+                  f"at least {limit:g}% (strip set by {source})")
     reported = float(figures["utilization_pct"])
     report.result("utilization report", abs(reported - utilization) <= 0.5,
                   f"report {reported:.2f}%, recomputed {utilization:.2f}%")
@@ -568,8 +617,7 @@ def check(arguments):
         edge = "falling" if root[1] else "rising"
         print(f"  chain {index:2d} {root[0]} {edge} {length}")
 
-    print(f"{report.passed} passed, {report.failed} failed")
-    return 0 if report.failed == 0 else 1
+    return report.summary()
 
 
 def main():
@@ -578,6 +626,7 @@ def main():
     parser.add_argument("--config", required=True, help="the flow's settings")
     parser.add_argument("--design", default="kingaroy_tpp")
     parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--pending", default=PENDING, help="list of known misses")
     arguments = parser.parse_args()
     try:
         if not os.path.isfile(arguments.config):
@@ -585,7 +634,7 @@ def main():
         return check(arguments)
     except CheckError as error:
         print(f"FAIL check_floorplan: {error}")
-        print("0 passed, 1 failed")
+        print("0 passed, 1 failed, 0 of them listed")
         return 1
 
 

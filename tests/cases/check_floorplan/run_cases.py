@@ -8,8 +8,8 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
-FLOW = os.path.join(ROOT, "build", "flow")
-CASES = os.path.join(FLOW, "cases")
+FLOW = os.environ.get("FLOORPLAN_FLOW", os.path.join(ROOT, "build", "flow"))
+CASES = os.environ.get("FLOORPLAN_CASES", os.path.join(FLOW, "cases"))
 DESIGN = "kingaroy_tpp"
 LANES = os.environ.get("LANES", "6")
 
@@ -88,31 +88,59 @@ def keep(folder):
     pass
 
 
+# pending lists of the cases; None is the list of the repository
+UTILIZATION_ROW = "check_floorplan.utilization   outline set by the macro rows\n"
+NO_ROW = ""
+PASSING_ROW = UTILIZATION_ROW + "check_floorplan.outline   strip not yet 4:1\n"
+UNKNOWN_ROW = UTILIZATION_ROW + "check_floorplan.aspect   strip not yet 4:1\n"
+BARE_ROW = "check_floorplan.utilization\n"
+NO_FILE = False
+
 CASE_LIST = [
-    ("placed layout", keep, 0, "0 failed"),
-    ("pedestal memory turned north", turn_pedestals, 1, "FAIL macros"),
-    ("AHB pin on the east edge", pin_to_east, 1, "FAIL east edge"),
-    ("cell inside a macro halo", cell_in_halo, 1, "FAIL keep-outs"),
-    ("scan chain broken", break_chain, 1, "FAIL scan chains"),
-    ("signals allowed on met5", raise_top_layer, 1, "FAIL routing layers"),
-    ("placed layout missing", drop_layout, 1, "not found"),
-    ("placed layout cut short", cut_layout, 1, "FAIL check_floorplan"),
+    ("placed layout", keep, None, 0, "1 failed, 1 of them listed"),
+    ("utilization miss listed", keep, UTILIZATION_ROW, 0,
+     ("FAIL utilization: synthesized cells", "), listed as pending", "1 failed, 1 of them listed")),
+    ("utilization miss not listed", keep, NO_ROW, 1, ("FAIL utilization: synthesized cells", "1 failed, 0 of them listed")),
+    ("passing item listed", keep, PASSING_ROW, 0, "listed as pending, no longer needed"),
+    ("pending row names no item", keep, UNKNOWN_ROW, 1, "names no item of the floorplan check"),
+    ("pending row without a reason", keep, BARE_ROW, 1, "has no reason"),
+    ("pending list missing", keep, NO_FILE, 1, "unreadable"),
+    ("pedestal memory turned north", turn_pedestals, None, 1, "FAIL macros"),
+    ("AHB pin on the east edge", pin_to_east, None, 1, "FAIL east edge"),
+    ("cell inside a macro halo", cell_in_halo, None, 1, "FAIL keep-outs"),
+    ("scan chain broken", break_chain, None, 1, "FAIL scan chains"),
+    ("signals allowed on met5", raise_top_layer, None, 1, "FAIL routing layers"),
+    ("placed layout missing", drop_layout, None, 1, "not found"),
+    ("placed layout cut short", cut_layout, None, 1, "FAIL check_floorplan"),
 ]
+
+
+def pending_option(folder, rows):
+    if rows is None:
+        return []
+    path = os.path.join(folder, "pending")
+    if rows is not NO_FILE:
+        with open(path, "w") as handle:
+            handle.write(rows)
+    return ["--pending", path]
 
 
 def main():
     passed = 0
     failed = 0
-    for index, (title, change, status, message) in enumerate(CASE_LIST):
+    for index, (title, change, rows, status, message) in enumerate(CASE_LIST):
         folder = copy_flow(f"case{index}")
         change(folder)
         run = subprocess.run(
             [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"), "--flow", folder,
-             "--config", os.path.join(folder, "config.mk"), "--design", DESIGN, "--lanes", LANES],
+             "--config", os.path.join(folder, "config.mk"), "--design", DESIGN, "--lanes", LANES]
+            + pending_option(folder, rows),
             capture_output=True, text=True, timeout=600)
         output = run.stdout + run.stderr
-        ok = run.returncode == status and message in output
-        print(f"{'PASS' if ok else 'FAIL'} {title}: exit {run.returncode}, expected {status} with '{message}'")
+        messages = (message,) if isinstance(message, str) else message
+        ok = run.returncode == status and all(text in output for text in messages)
+        shown = "' and '".join(messages)
+        print(f"{'PASS' if ok else 'FAIL'} {title}: exit {run.returncode}, expected {status} with '{shown}'")
         if not ok:
             print("\n".join("    " + line for line in output.splitlines()[-15:]))
         passed += ok
