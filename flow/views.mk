@@ -129,14 +129,17 @@ $(VIEWS_CHECKS)/sdc/$(1)_$(2).rpt: $(VIEWS)/sdc/$(DESIGN)_$(1)_$(2).sdc $(FLOW_S
 endef
 
 # the Liberty arcs against flat timing of the layout at the ports
+# clock-to-output read from the model's tables differs from the flat path by a few ps
+VIEWS_COMPARE_TOLERANCE = 0.005
+
 define views_compare_rule
-$(VIEWS)/compare/$(1)_$(2).rpt: $(VIEWS)/lib/$(DESIGN)_$(1)_$(2).lib $(VIEWS_INPUTS) $(FLOW_SCRIPTS)/views_compare.tcl $(SDC_FILES)
+$(VIEWS)/compare/$(1)_$(2).rpt: $(VIEWS)/lib/$(DESIGN)_$(1)_$(2).lib $(VIEWS_INPUTS) $(FLOW_SCRIPTS)/views_compare.tcl $(SDC_FILES) flow/views.mk
 	@mkdir -p $$(@D) $(VIEWS_CHECKS)/compare
 	$$(call views_session,$(VIEWS_HANDOFF) VIEWS_COMPARE_SIDE=flat VIEWS_MODE=$(1) CORNER=$(2) \
 	  VIEWS_SPEF=$(VIEWS_SOURCE)/$(DESIGN)_$(2).spef VIEWS_COMPARE=$$@.new VIEWS_COMPARE_WORK=$(VIEWS_CHECKS)/compare/$(1)_$(2) \
 	  STAGE_INPUT=$(VIEWS_DB),$(FLOW_SCRIPTS)/views_compare.tcl,compare_flat_$(1)_$(2))
 	$$(call views_session,VIEWS_COMPARE_SIDE=model VIEWS_MODE=$(1) VIEWS_LIBERTY=$$< VIEWS_COMPARE=$$@.new \
-	  VIEWS_COMPARE_WORK=$(VIEWS_CHECKS)/compare/$(1)_$(2),$(FLOW_SCRIPTS)/views_compare.tcl,compare_model_$(1)_$(2))
+	  VIEWS_COMPARE_TOLERANCE=$(VIEWS_COMPARE_TOLERANCE) VIEWS_COMPARE_WORK=$(VIEWS_CHECKS)/compare/$(1)_$(2),$(FLOW_SCRIPTS)/views_compare.tcl,compare_model_$(1)_$(2))
 	@mv $$@.new $$@
 	@cat $$@
 endef
@@ -145,8 +148,16 @@ $(foreach m,$(VIEWS_MODES),$(foreach c,$(VIEWS_CORNERS),$(eval $(call views_libe
 $(foreach m,$(VIEWS_MODES),$(foreach c,$(VIEWS_CORNERS),$(eval $(call views_sdc_rule,$(m),$(c)))))
 $(foreach m,$(VIEWS_COMPARE_MODES),$(foreach c,$(VIEWS_CORNERS),$(eval $(call views_compare_rule,$(m),$(c)))))
 
+# every report must end on its verdict, and each verdict must pass
+VIEWS_COMPARE_REPORTS = $(foreach c,$(VIEWS_COMPARE_CASES),$(VIEWS)/compare/$(c).rpt)
+
 views_compare:
-	@$(MAKE) --no-print-directory -j$(VIEWS_JOBS) $(foreach c,$(VIEWS_COMPARE_CASES),$(VIEWS)/compare/$(c).rpt)
+	@$(MAKE) --no-print-directory -j$(VIEWS_JOBS) $(VIEWS_COMPARE_REPORTS)
+	@for report in $(VIEWS_COMPARE_REPORTS); do \
+	  test -f $$report || { echo "error: no $$report"; exit 1; }; \
+	  tail -n 1 $$report | grep -q '^views_compare: pass, ' || { echo "error: $$report ends without a passing verdict"; exit 1; }; \
+	done
+	@echo "views_compare: $(words $(VIEWS_COMPARE_REPORTS)) models agree with the flat layout within $(VIEWS_COMPARE_TOLERANCE) ns"
 
 # pin order of each edge, read from the DEF
 $(VIEWS_PINS) &: $(VIEWS_SOURCE)/$(DESIGN).def scripts/pin_order.py
@@ -164,7 +175,11 @@ define views_refused
 	@grep -m 1 '$(4)' $(VIEWS_BAD)/$(3).rpt || { echo "error: $(3) failed for another reason, see $(VIEWS_BAD)/$(3).log"; exit 1; }
 endef
 
-views_bad: $(VIEWS_LEF) $(VIEWS)/lib/$(DESIGN)_func10g_slow.lib $(VIEWS)/sdc/$(DESIGN)_func10g_slow.sdc $(VIEWS_SOURCE)/$(DESIGN).def
+VIEWS_BAD_COMPARE = VIEWS_COMPARE_SIDE=model VIEWS_MODE=func10g VIEWS_COMPARE_TOLERANCE=$(VIEWS_COMPARE_TOLERANCE) \
+  VIEWS_COMPARE_WORK=$(VIEWS_BAD)/compare
+
+views_bad: $(VIEWS_LEF) $(VIEWS)/lib/$(DESIGN)_func10g_slow.lib $(VIEWS)/sdc/$(DESIGN)_func10g_slow.sdc $(VIEWS_SOURCE)/$(DESIGN).def \
+    $(VIEWS)/compare/func10g_slow.rpt
 	@mkdir -p $(VIEWS_BAD)
 	sed '/^    LAYER met2 ;/{n;s/RECT  0 0 [0-9.]* /RECT  0 0 100 /}' $(VIEWS_LEF) > $(VIEWS_BAD)/gap.lef
 	$(call views_refused,$(VIEWS_BAD_LEF) VIEWS_LEF=$(VIEWS_BAD)/gap.lef VIEWS_LEF_CHECK=$(VIEWS_BAD)/gap.lef.rpt,$(FLOW_SCRIPTS)/views_lef_check.tcl,gap.lef,met2 is open)
@@ -180,9 +195,21 @@ views_bad: $(VIEWS_LEF) $(VIEWS)/lib/$(DESIGN)_func10g_slow.lib $(VIEWS)/sdc/$(D
 	$(call views_refused,$(VIEWS_BAD_SDC) VIEWS_SDC=$(VIEWS_BAD)/source.sdc VIEWS_SDC_CHECK=$(VIEWS_BAD)/source.sdc.rpt,$(FLOW_SCRIPTS)/views_sdc_check.tcl,source.sdc,sources a file)
 	{ cat $(VIEWS)/sdc/$(DESIGN)_func10g_slow.sdc; echo 'set_load 0.020 [get_ports ser_word_x]'; } > $(VIEWS_BAD)/message.sdc
 	$(call views_refused,$(VIEWS_BAD_SDC) VIEWS_SDC=$(VIEWS_BAD)/message.sdc VIEWS_SDC_CHECK=$(VIEWS_BAD)/message.sdc.rpt,$(FLOW_SCRIPTS)/views_sdc_check.tcl,message.sdc,read_sdc: )
+	cp $(VIEWS_CHECKS)/compare/func10g_slow.wrapper.v $(VIEWS_BAD)/compare.wrapper.v
+	cp $(VIEWS_CHECKS)/compare/func10g_slow.flat.sdc $(VIEWS_BAD)/compare.flat.sdc
+	cp $(VIEWS_CHECKS)/compare/func10g_slow.flat $(VIEWS_BAD)/compare.flat
+	awk '/^    pin\("/ { pin = index($$0, "\"dig_bcr\"") > 0; setup = 0 } /timing_type/ { setup = pin && /setup_rising/ } \
+	  setup && /"[-0-9]/ { rest = $$0; $$0 = ""; while (match(rest, /-?[0-9.]+/)) { \
+	  $$0 = $$0 substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) + 0.05); rest = substr(rest, RSTART + RLENGTH) } $$0 = $$0 rest } \
+	  { print }' $(VIEWS)/lib/$(DESIGN)_func10g_slow.lib > $(VIEWS_BAD)/shifted.lib
+	$(call views_refused,$(VIEWS_BAD_COMPARE) VIEWS_LIBERTY=$(VIEWS_BAD)/shifted.lib VIEWS_COMPARE=$(VIEWS_BAD)/shifted.lib.rpt,$(FLOW_SCRIPTS)/views_compare.tcl,shifted.lib,1 beyond $(VIEWS_COMPARE_TOLERANCE) ns (dig_bcr setup))
+	sed '/^dig_bcr setup /s/ [-0-9.]*$$/ 0.38x/' $(VIEWS_CHECKS)/compare/func10g_slow.flat > $(VIEWS_BAD)/compare.flat
+	@if $(VIEWS_BAD_COMPARE) VIEWS_LIBERTY=$(VIEWS)/lib/$(DESIGN)_func10g_slow.lib VIEWS_COMPARE=$(VIEWS_BAD)/unparsed.rpt \
+	  $(call pnr_run,$(FLOW_SCRIPTS)/views_compare.tcl,$(VIEWS_BAD)/unparsed.log); then echo "error: the check passed unparsed.flat"; exit 1; fi
+	@grep -m 1 "unparsed line in $(VIEWS_BAD)/compare.flat: 'dig_bcr setup 0.38x'" $(VIEWS_BAD)/unparsed.log
 	sed '/^END PINS/q' $(VIEWS_SOURCE)/$(DESIGN).def \
 	  | sed '/^    - dig_bcr /,/PLACED/s/PLACED ( [0-9]* [0-9]* )/PLACED ( 0 600000 )/' > $(VIEWS_BAD)/pins.def
 	@if python3 scripts/pin_order.py $(VIEWS_BAD)/pins.def $(VIEWS_BAD)/pins 2> $(VIEWS_BAD)/pins.def.rpt; then \
 	  echo "error: the check passed pins.def"; exit 1; fi
 	@grep -m 1 'dig_bcr lies on west' $(VIEWS_BAD)/pins.def.rpt
-	@echo "views_bad: the abstract, Liberty, constraint and pin order checks each fail on a broken input"
+	@echo "views_bad: the abstract, Liberty, constraint, comparison and pin order checks each fail on a broken input"

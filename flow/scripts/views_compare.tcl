@@ -26,6 +26,17 @@ set cases {
   hresetn          input  hclk
 }
 
+# the resets' bound of one core_clk period is a path exception, which a
+# Liberty model cannot hold. The flat side takes it back for setup, so both
+# sides time the same clocked check at the reset synchronizers.
+set bounded_resets {rst_n hresetn}
+
+# arcs that neither side times
+set left_out {
+  {rst_n hold}   "left out, the reset is a false path for hold on both sides"
+  {hresetn hold} "left out, the reset is a false path for hold on both sides"
+}
+
 # every port delay is zero at the clock's edge, so that both sides see the
 # ports alike
 proc zero_delay {command args} {
@@ -33,7 +44,11 @@ proc zero_delay {command args} {
   if {$index >= 0} {
     set args [lreplace $args $index $index+1]
   }
-  set args [lreplace $args end-1 end-1 0.0]
+  set index [lsearch -exact [lmap word $args {string is double -strict $word}] 1]
+  if {$index < 0} {
+    error "views_compare: $command $args has no delay"
+  }
+  lset args $index 0.0
   project_$command {*}$args
 }
 
@@ -77,6 +92,16 @@ proc figures {cases} {
   return $rows
 }
 
+proc read_text {file} {
+  if {![file exists $file]} {
+    error "views_compare: $file not found, so the flat side has not run"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  return $text
+}
+
 if {$side eq "flat"} {
   source $::env(FLOW_SCRIPTS)/load.tcl
   if {![info exists ::env(HANDOFF_VIEWS)]} {
@@ -97,13 +122,7 @@ if {$side eq "flat"} {
   }
   set_clock_uncertainty -setup 0.0 [all_clocks]
   set_clock_uncertainty -hold 0.0 [all_clocks]
-
-  # the resets carry no port delay in the functional modes
-  foreach {port kind clock} $cases {
-    if {$kind eq "input" && [llength [get_clocks -quiet $clock]] > 0} {
-      set_input_delay 0.0 -clock [get_clocks $clock] -add_delay [get_ports $port]
-    }
-  }
+  unset_path_exceptions -setup -from [get_ports $bounded_resets]
 
   # the model's wrapper, with the block's ports
   set buses {}
@@ -136,70 +155,133 @@ if {$side eq "flat"} {
   close $handle
 
   write_sdc -no_timestamp $work.flat.sdc
-} else {
-  read_liberty $::env(VIEWS_LIBERTY)
-  read_verilog $work.wrapper.v
-  link_design views_wrapper
-
-  # the clocks at the model's ports, fmt_clk at the port of its master in
-  # this mode, with the tree's latency in the model's arcs
-  set handle [open $work.flat.sdc]
-  set flat [read $handle]
+  set handle [open $work.flat.new w]
+  foreach row [figures $cases] {
+    puts $handle [join $row]
+  }
   close $handle
-  foreach line [split [string map [list "\\\n" " "] $flat] \n] {
-    if {[regexp {^create_clock -name (\S+) -period (\S+)} $line -> name period]} {
-      create_clock -name $name -period $period [get_ports $name]
-    } elseif {[regexp {^create_generated_clock -name (\S+) .*-master_clock \[get_clocks \{(\S+)\}\]} $line -> name master]} {
-      dict set masters $name $master
-    }
-  }
-  set_propagated_clock [all_clocks]
+  file rename -force $work.flat.new $work.flat
+  puts "views_compare: flat figures of $mode written to $work.flat"
+  exit 0
+}
 
-  # the model's delays are not derated, its checks are: the block's own
-  # derates go on its cells as a top would put them
-  foreach line [split $flat \n] {
-    if {[regexp {^set_timing_derate (-early|-late) (\S+)$} $line -> which value]} {
-      set_timing_derate $which $value
-    }
+if {![info exists ::env(VIEWS_COMPARE_TOLERANCE)]} {
+  error "views_compare: VIEWS_COMPARE_TOLERANCE is not set"
+}
+set tolerance $::env(VIEWS_COMPARE_TOLERANCE)
+if {![file exists $::env(VIEWS_LIBERTY)]} {
+  error "views_compare: model $::env(VIEWS_LIBERTY) not found"
+}
+read_liberty $::env(VIEWS_LIBERTY)
+read_verilog $work.wrapper.v
+link_design views_wrapper
+
+# the clocks at the model's ports, fmt_clk at the port of its master in
+# this mode, with the tree's latency in the model's arcs
+set flat [read_text $work.flat.sdc]
+foreach line [split [string map [list "\\\n" " "] $flat] \n] {
+  if {[regexp {^create_clock -name (\S+) -period (\S+)} $line -> name period]} {
+    create_clock -name $name -period $period [get_ports $name]
+  } elseif {[regexp {^create_generated_clock -name (\S+) .*-master_clock \[get_clocks \{(\S+)\}\]} $line -> name master]} {
+    dict set masters $name $master
   }
-  foreach {port kind clock} $cases {
-    if {[dict exists $masters $clock]} {
-      set clock [dict get $masters $clock]
-    }
-    if {$kind eq "input"} {
-      set_input_delay 0.0 -clock [get_clocks $clock] [get_ports $port]
-    } else {
-      set_output_delay 0.0 -clock [get_clocks $clock] [get_ports $port]
-      set_load 0.020 [get_ports $port]
-    }
+}
+foreach {port kind clock} $cases {
+  if {![dict exists $masters $clock] && [llength [get_clocks -quiet $clock]] == 0} {
+    error "views_compare: clock $clock of $port is not in $work.flat.sdc"
+  }
+}
+set_propagated_clock [all_clocks]
+
+# the model's delays are not derated, its checks are: the block's own
+# derates go on its cells as a top would put them
+set derates {}
+foreach line [split $flat \n] {
+  if {[regexp {^set_timing_derate (-early|-late) (\S+)$} $line -> which value]} {
+    set_timing_derate $which $value
+    lappend derates $which
+  }
+}
+if {[lsort $derates] ne {-early -late}} {
+  error "views_compare: $work.flat.sdc gives derates '$derates', not one early and one late"
+}
+
+foreach {port kind clock} $cases {
+  if {[dict exists $masters $clock]} {
+    set clock [dict get $masters $clock]
+  }
+  if {$kind eq "input"} {
+    set_input_delay 0.0 -clock [get_clocks $clock] [get_ports $port]
+  } else {
+    set_output_delay 0.0 -clock [get_clocks $clock] [get_ports $port]
+    set_load 0.020 [get_ports $port]
   }
 }
 
-set handle [open $work.$side w]
-foreach row [figures $cases] {
-  puts $handle [join $row]
+# flat figures, one arc a line
+set reference {}
+foreach line [split [string trim [read_text $work.flat]] \n] {
+  if {[llength $line] != 3 || !([string is double -strict [lindex $line 2]] || [lindex $line 2] eq "none")} {
+    error "views_compare: unparsed line in $work.flat: '$line'"
+  }
+  dict set reference [lrange $line 0 1] [lindex $line 2]
+}
+
+set compared 0
+set misses {}
+set largest 0.0
+set largest_arc -
+set rows [figures $cases]
+if {[dict size $reference] != [llength $rows]} {
+  error "views_compare: $work.flat holds [dict size $reference] arcs, the model [llength $rows]"
+}
+
+set handle [open $out w]
+puts $handle "views_compare $mode [file tail $::env(VIEWS_LIBERTY)], tolerance $tolerance ns"
+puts $handle [format "%-16s %-9s %9s %9s %9s  %s" port arc model_ns flat_ns diff_ns result]
+foreach row $rows {
+  lassign $row port arc model
+  if {![dict exists $reference [list $port $arc]]} {
+    error "views_compare: no flat figure for $port $arc"
+  }
+  set flat_figure [dict get $reference [list $port $arc]]
+  set difference -
+  if {[dict exists $left_out [list $port $arc]]} {
+    set result [dict get $left_out [list $port $arc]]
+  } elseif {$model eq "none" || $flat_figure eq "none"} {
+    set result "MISS, no path on one side"
+    lappend misses "$port $arc"
+  } else {
+    incr compared
+    set difference [format %.4f [expr {$model - $flat_figure}]]
+    if {abs($difference) > $largest} {
+      set largest [expr {abs($difference)}]
+      set largest_arc "$port $arc"
+    }
+    if {abs($difference) > $tolerance} {
+      set result MISS
+      lappend misses "$port $arc"
+    } else {
+      set result ok
+    }
+  }
+  if {$port in $bounded_resets && $arc eq "setup"} {
+    append result ", flat without the reset bound"
+  }
+  puts $handle [format "%-16s %-9s %9s %9s %9s  %s" $port $arc $model $flat_figure $difference $result]
+}
+
+set summary "$compared arcs compared, largest difference [format %.4f $largest] ns ($largest_arc), [dict size $left_out] left out"
+if {[llength $misses] == 0} {
+  puts $handle "views_compare: pass, $summary"
+} else {
+  puts $handle "views_compare: FAIL, [llength $misses] beyond $tolerance ns ([join $misses {, }]), $summary"
 }
 close $handle
 
-if {$side eq "model"} {
-  set flat {}
-  set handle [open $work.flat]
-  foreach line [split [string trim [read $handle]] \n] {
-    dict set flat [lrange $line 0 1] [lindex $line 2]
-  }
-  close $handle
-  set handle [open $out w]
-  puts $handle [format "%-16s %-9s %9s %9s %9s" port arc model_ns flat_ns diff_ns]
-  foreach row [figures $cases] {
-    lassign $row port arc model
-    set reference [dict get $flat [list $port $arc]]
-    if {$model eq "none" || $reference eq "none"} {
-      set difference -
-    } else {
-      set difference [format %.4f [expr {$model - $reference}]]
-    }
-    puts $handle [format "%-16s %-9s %9s %9s %9s" $port $arc $model $reference $difference]
-  }
-  close $handle
-  puts "views_compare: $mode written to $out"
+set handle [open $out]
+puts -nonewline [read $handle]
+close $handle
+if {[llength $misses] > 0} {
+  error "views_compare: $mode, [llength $misses] arcs beyond $tolerance ns: [join $misses {, }]"
 }
