@@ -117,8 +117,17 @@ registers, as the constraints document (Port budgets) sets out: inputs of the
 digitizer and AHB ports 10.0 ns, serializer outputs 5.6 ns in ``func10g`` and
 11.2 ns in ``func5g``, AHB outputs 10.0 ns, and every pin 10.0 ns in and out
 of ``scan_clk`` in ``shift``. The timing models give these arcs against the
-block's clock pins. At each corner they agree with the flat timing of the
-routed block within 5 ps on every port arc compared (``make views_compare``):
+block's clock pins.
+
+``make views_compare`` times 17 ports through each ``func10g`` and ``func5g``
+model and flat on the routed block at the same corner, with every port delay
+and clock uncertainty at zero on both sides. Each compared arc must agree
+within 5 ps, and the check fails on a larger difference, on an arc that has
+a path on one side only, and on a report that is missing or ends without its
+verdict. Of the 34 arcs at each corner 32 are compared, and all 32 agree in
+each of the six models. Input arcs agree within 0.1 ps and earliest
+clock-to-output times within 1.8 ps. Latest clock-to-output times are up to
+4.1 ps later in the model (``ahb_readyout`` at ss).
 
 .. list-table::
    :header-rows: 1
@@ -144,16 +153,30 @@ routed block within 5 ps on every port arc compared (``make views_compare``):
    * - ``ahb_rdata[31]``, latest / earliest output
      - 6.1387 / 5.3586
      - 6.1352 / 5.3593
+   * - ``rst_n``, setup
+     - -2.4694
+     - -2.4694
+   * - ``hresetn``, setup
+     - -1.7898
+     - -1.7898
 
 These figures are ``func10g``. Paths into and out of the memories rest on
 their typical-only view with a 10% derate, so the figures that cross a memory
 are estimates. The models hold the clock-to-output delays without the
 block's 5% cell derate, so the chip must apply 0.95 and 1.05 to the block's
-cells. The models are timed with propagated clocks only. ``rst_n`` and
-``hresetn`` appear as clocked checks, and the chip must keep the block's
-``set_max_delay 9.98 -ignore_clock_latency`` on both reset nets. The models
-leave out the block's own clock-to-clock bounds, which need no arc at its
-pins.
+cells. The models are timed with propagated clocks only, and leave out the
+block's own clock-to-clock bounds, which need no arc at its pins.
+
+The resets are compared as the models time them. The block bounds ``rst_n``
+and ``hresetn`` with ``set_max_delay 9.98 -ignore_clock_latency``, which a
+Liberty model cannot hold, so each model gives both resets a clocked setup
+check at their synchronizers. The flat side takes the bound back for setup
+and then agrees with the model exactly. With the bound in force, the flat
+figures at ss read 0.9715 ns for ``rst_n`` and 11.7789 ns for ``hresetn``
+against the models' -2.4694 and -1.7898 ns. The chip must therefore keep the
+block's bound on both reset nets, because the models do not carry it. Both
+resets are false paths for hold and have no hold arc on either side, so their
+two hold arcs are left out of the comparison.
 
 Resets and rate change
 ----------------------
@@ -198,8 +221,10 @@ What was run on the views
 
 The abstract was read back beside the layout (size, every pin's name,
 direction, layer and shape, obstructions without a gap, supplies on met5
-alone). Each timing model was read back by OpenSTA and compared with the flat
-routed block at every port arc. Each stand-alone SDC was read back without a
+alone). Each timing model was read back by OpenSTA. The ``func10g`` and
+``func5g`` models were compared with the flat routed block at 17 ports, and
+the ``shift`` models were not compared, because the compared ports are timed
+against their functional clocks. Each stand-alone SDC was read back without a
 warning and gave the same worst setup and hold slack as the project SDC on
 the routed block. The abstract has not been placed in a chip, and no chip
 router or chip strap has been run against it.
