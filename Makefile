@@ -153,12 +153,13 @@ $(FLOW)/area/%.txt: $(FLOW)/%/$(DESIGN).odb scripts/area_account.tcl
 CLOCK_MODES = func10g func5g shift
 CLOCK_CORNERS = slow fast
 CLOCK_CASES = $(foreach m,$(CLOCK_MODES),$(foreach c,$(CLOCK_CORNERS),$(m)_$(c)))
+CLOCK_DUTY_LIMIT ?= 0.3
 CLOCK_PENDING = signoff/pending
 clocks: $(foreach c,$(CLOCK_CASES),$(FLOW)/clocks/$(c).rpt)
 clocks_cts: $(foreach c,$(CLOCK_CASES),$(FLOW)/clocks_cts/$(c).rpt)
 
 # clock_report_env(database, parasitics, pending list)
-clock_report_env = STAGE_INPUT=$(1) CLOCK_SPEF=$(2) CLOCK_PENDING=$(3) ESTIMATE_HOOK=$(ESTIMATE_HOOK)
+clock_report_env = STAGE_INPUT=$(1) CLOCK_SPEF=$(2) CLOCK_PENDING=$(3) CLOCK_DUTY_LIMIT=$(CLOCK_DUTY_LIMIT) ESTIMATE_HOOK=$(ESTIMATE_HOOK)
 
 define clock_report
 	@mkdir -p $(@D)
@@ -178,7 +179,7 @@ $(FLOW)/clocks_cts/%.rpt: $(FLOW)/cts_repair/$(DESIGN).odb scripts/clock_report.
 # case with a pending list that holds every other item, and on missing
 # parasitics or pending list
 CLOCK_BAD = $(FLOW)/clocks_bad
-CLOCK_ITEMS = skew insertion
+CLOCK_ITEMS = skew insertion duty_cycle
 
 # clock_bad_case(name, mode, corner, limit setting, item)
 define clock_bad_case
@@ -193,6 +194,7 @@ clocks_bad: $(FLOW)/cts_repair/$(DESIGN).odb
 	@mkdir -p $(CLOCK_BAD)
 	$(call clock_bad_case,skew,func10g,slow,CLOCK_SKEW_LIMIT=0.05,skew)
 	$(call clock_bad_case,insertion,shift,fast,CLOCK_INSERTION_LIMIT=1.0,insertion)
+	$(call clock_bad_case,duty_cycle,func5g,fast,CLOCK_DUTY_LIMIT=0.01,duty_cycle)
 	@if CLOCK_MODE=func10g CORNER=slow CLOCK_REPORT=$(CLOCK_BAD)/spef.rpt \
 	  $(call clock_report_env,$<,$(CLOCK_BAD)/missing.spef,$(CLOCK_PENDING)) $(call pnr_run,scripts/clock_report.tcl,$(CLOCK_BAD)/spef.log); then \
 	  echo "error: the clock report passed without its parasitics"; exit 1; fi
@@ -201,7 +203,7 @@ clocks_bad: $(FLOW)/cts_repair/$(DESIGN).odb
 	  $(call clock_report_env,$<,,$(CLOCK_BAD)/missing.pending) $(call pnr_run,scripts/clock_report.tcl,$(CLOCK_BAD)/pending.log); then \
 	  echo "error: the clock report passed without its pending list"; exit 1; fi
 	@grep 'pending list .* unreadable' $(CLOCK_BAD)/pending.log
-	@echo "clock report fails on a tight skew or insertion limit and on missing parasitics or pending list"
+	@echo "clock report fails on a tight skew, insertion or duty cycle limit and on missing parasitics or pending list"
 
 # timing of the final layout in every mode at both corners, on extracted wires
 timing: $(foreach c,$(CLOCK_CASES),$(FLOW)/timing/$(c).rpt)

@@ -150,27 +150,53 @@ Limits
 The clock report (``make clocks``, ``scripts/clock_report.tcl``) reads every
 register clock pin in each mode (``func10g``, ``func5g``, ``shift``) at the slow
 and fast corners, on the extracted wires of the final layout. Arrivals are the
-late clock arrivals, derates included. It fails where a limit is missed.
+late clock arrivals, derates included. An item fails where its limit is missed,
+unless the pending list of sign-off holds it as ``clock_report.<item>`` with its
+reason. A pending list that cannot be read fails the report.
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
+   * - Item
+     - Check
      - Limit
-   * - insertion from each clock port, every register of the clock
+   * - ``insertion``
+     - insertion from each clock port, every register of the clock
      - 4.5 ns
-   * - skew within each domain
+   * - ``skew``
+     - skew within each domain
      - 0.6 ns
-   * - skew at the capture (``bc_clk`` to ``core_clk``), hand-over
+   * - ``skew``
+     - skew at the capture (``bc_clk`` to ``core_clk``), hand-over
        (``core_clk`` to ``bc_clk``) and output (``bc_clk`` to ``fmt_clk``)
        registers, taken over both ends of every path between the clocks
      - 0.6 ns
-   * - skew over all registers in ``shift``
+   * - ``skew``
+     - skew over all registers in ``shift``
      - 0.6 ns
+   * - ``duty_cycle``
+     - steady high and low phase at the register clock pins of ``core_clk``
+       and ``fmt_clk`` (the ``bc2x_clk`` leg in ``func10g``, the ``bc_clk``
+       leg in ``func5g``), each against half the period
+     - 0.3 ns (``CLOCK_DUTY_LIMIT``)
+
+The high phase runs from the late rising to the late falling arrival at each
+pin, as the timed simulation at the slow corner sees it on the late delays.
+The report also gives the shortest phases that end on the early arrival and
+start on the late one, which are not judged.
 
 The constraints set no clock-path transition limit, so the report records the
 largest slew at a register clock pin without judging it. Sign-off holds it to
 150 ps at the typical corner.
+
+The report also lists:
+
+- every stage from the port to the earliest and the latest register of each
+  clock, and to the register farthest from an even duty cycle, with its cell,
+  the rising and falling arrival at its output, the increment of each, and
+  what the stage adds to the high phase,
+- the pad cells (``clock_pad*``) by master, and for each clock the largest sum
+  of pad delay from the port to one register.
 
 Measured
 --------

@@ -4,10 +4,11 @@ set mode $::env(CLOCK_MODE)
 set corner $::env(CORNER)
 set insertion_limit $::env(CLOCK_INSERTION_LIMIT)
 set skew_limit $::env(CLOCK_SKEW_LIMIT)
+set duty_limit $::env(CLOCK_DUTY_LIMIT)
 set out $::env(CLOCK_REPORT)
 
 # misses that the pending list accepts, by item
-set items {skew insertion}
+set items {skew insertion duty_cycle}
 set pending [dict create]
 set pending_file $::env(CLOCK_PENDING)
 if {[catch {open $pending_file r} channel]} {
@@ -253,8 +254,8 @@ proc clock_stages {pin} {
 
 # increments follow each transition back to the one that made it; stretch
 # is how much the stage lengthens the high phase at the register
-proc stage_table {rows register} {
-  set table {}
+proc stage_steps {rows register} {
+  set steps {}
   lappend rows [list register [get_full_name $register] "" [arrival $register rise] [arrival $register fall] rise]
   set previous ""
   foreach row $rows {
@@ -272,11 +273,24 @@ proc stage_table {rows register} {
       }
     }
     set stretch [expr {$step([other_edge $edge]) - $step($edge)}]
-    lappend table [format "  %-17s %-48s %-32s %8.3f %8.3f %8.3f %8.3f %8.3f" $kind $cell \
-      [string map {sky130_fd_sc_hd__ {}} $master] $rise $fall $step(rise) $step(fall) $stretch]
+    lappend steps [list $kind $cell [string map {sky130_fd_sc_hd__ {}} $master] $rise $fall $step(rise) $step(fall) $stretch]
     set previous [list $rise $fall $edge]
   }
-  return $table
+  return $steps
+}
+
+# the stage that lengthens or shortens the high phase most
+proc largest_stretch {rows register} {
+  set best ""
+  set size -1
+  foreach step [stage_steps $rows $register] {
+    lassign $step kind cell master rise fall rise_step fall_step stretch
+    if {abs($stretch) > $size} {
+      set size [expr {abs($stretch)}]
+      set best [list $cell $kind $stretch]
+    }
+  }
+  return $best
 }
 
 # pad delay summed from the port to one register, each pad's own cell
@@ -412,6 +426,48 @@ if {$mode eq "shift"} {
   spread "shift, all registers" $all
 }
 
+# steady phases at the register clock pins of the functional clocks that
+# need an even duty cycle; fmt_clk is the bc2x_clk leg in func10g and the
+# bc_clk leg in func5g
+set duty_lines {}
+set duty_details {}
+foreach name {fmt_clk core_clk} {
+  if {![info exists domain($name)]} {
+    continue
+  }
+  set period [get_property [get_clocks $name] period]
+  set half [expr {$period / 2.0}]
+  set high_min 1e9
+  set high_max -1e9
+  set worst_high 1e9
+  set worst_low 1e9
+  foreach pin $domain($name) {
+    set rise [arrival $pin rise max]
+    set fall [arrival $pin fall max]
+    set high [expr {$fall - $rise}]
+    if {$high < $high_min} {
+      set high_min $high
+      set shortest $pin
+    }
+    if {$high > $high_max} {
+      set high_max $high
+      set longest $pin
+    }
+    set worst_high [expr {min($worst_high, [arrival $pin fall min] - $rise)}]
+    set worst_low [expr {min($worst_low, $period + [arrival $pin rise min] - $fall)}]
+  }
+  set off [expr {max(abs($high_max - $half), abs($high_min - $half))}]
+  set status [judge duty_cycle $off $duty_limit]
+  lappend duty_lines [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %s" $name \
+    [llength $domain($name)] $period $high_min $high_max [expr {$period - $high_max}] [expr {$period - $high_min}] \
+    $worst_high $worst_low $off $duty_limit $status]
+  set register [expr {abs($high_max - $half) >= abs($high_min - $half) ? $longest : $shortest}]
+  set farthest($name) $register
+  lassign [largest_stretch [clock_stages $register] $register] cell kind stretch
+  lappend duty_details [format "%s: farthest from half the period at %s, the largest share from the %s %s (%+.3f ns on the high phase)" \
+    $name [get_full_name $register] $kind $cell $stretch]
+}
+
 # slew at the clock pins of the registers, for the record
 set worst_slew 0.0
 foreach clock $clocks {
@@ -478,6 +534,19 @@ foreach line $insertion {
   puts $file $line
 }
 puts $file ""
+if {[llength $duty_lines] > 0} {
+  puts $file "steady phases at the register clock pins: high from the late rise to the late fall, low the rest of the period"
+  puts $file "worst_hi and worst_lo end on the early arrival and start on the late one; off_ns is the largest departure of high or low from half the period"
+  puts $file [format "%-10s %6s %8s %8s %8s %8s %8s %8s %8s %8s %8s  %s" clock pins period high_min high_max low_min low_max \
+    worst_hi worst_lo off_ns limit status]
+  foreach line $duty_lines {
+    puts $file $line
+  }
+  foreach line $duty_details {
+    puts $file $line
+  }
+  puts $file ""
+}
 set count 0
 dict for {master number} $pad_masters {
   incr count $number
@@ -500,11 +569,17 @@ puts $file "that made it, across an inverter the other one; stretch is what the 
 puts $file ""
 foreach clock $clocks {
   set name [get_name $clock]
-  foreach register $ends($name) end {earliest latest} {
-    puts $file "stages of $name to its $end register [get_full_name $register]"
+  set registers $ends($name)
+  set titles {"earliest register" "latest register"}
+  if {[info exists farthest($name)]} {
+    lappend registers $farthest($name)
+    lappend titles "register farthest from an even duty cycle"
+  }
+  foreach register $registers end $titles {
+    puts $file "stages of $name to its $end [get_full_name $register]"
     puts $file [format "  %-17s %-48s %-32s %8s %8s %8s %8s %8s" stage cell master rise_ns fall_ns rise_inc fall_inc stretch]
-    foreach line [stage_table [clock_stages $register] $register] {
-      puts $file $line
+    foreach step [stage_steps [clock_stages $register] $register] {
+      puts $file [format "  %-17s %-48s %-32s %8.3f %8.3f %8.3f %8.3f %8.3f" {*}$step]
     }
     puts $file ""
   }
