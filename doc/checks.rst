@@ -97,6 +97,61 @@ the netlist for every value that it can take. The budget is 1,800 s. A run
 passes only when the proof is complete. A difference, an undecided result and
 a time-out are failures.
 
+Four settings of the equivalence checker make a pass say less. The table gives
+what a pass then leaves unjudged and which checks of the final netlist cover
+it. The project's checks run on that netlist in CI and in ``make signoff``.
+Those of the sign-off command ran on it in the whole run s04, since CI runs
+only their function group. The tools document (Tools, Equivalence job) names
+the settings as the checker spells them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Not judged by a pass
+     - Covered by
+   * - copies of a clock gate are accepted beside their original
+     - whether each copy starts in the state of its original. The copies agree
+       from the first low phase of their clock, since every latch is open
+       then.
+     - in full by the sign-off command's gate-level simulation, which passes
+       the bench on the final netlist from three random starts and from all
+       ones
+   * - pulses on clocks are not judged
+     - a pulse on a clock that the RTL lacks
+     - ``check_switch`` and ``check_switch_timed`` for the ``fmt_clk`` switch,
+       at the rate changes and resets that they make. Static timing never
+       times the gating of a switch leg, so a change at another phase is not
+       covered. The enables of the clock gates and their copies meet setup
+       and hold at every corner (layout gate, sign-off slack), so the gates
+       pass no pulse.
+   * - pulses on clears are not judged
+     - a pulse on an asynchronous clear that the RTL lacks. Only the AHB
+       slave and the ``hresetn`` synchronizer have such clears.
+     - in part. The sign-off crossing check finds the listed synchronizer of
+       each reset, and sign-off slack includes recovery and removal, but
+       nothing looks for a pulse.
+   * - pulses on crossings are not judged
+     - a pulse on a crossing between clocks that the RTL lacks, such as logic
+       that glitches ahead of a synchronizer
+     - in part. The sign-off crossing check holds each crossing to the
+       structure of its listed scheme, and every path between clocks must
+       have a bounded delay, but nothing looks for a pulse.
+   * - the reference is the synthesis front end's word-level reading of the
+       RTL
+     - the reading itself, so a misreading that synthesis shares goes unseen
+     - in full by the sign-off RTL check, which matches the final netlist to
+       the RTL as the sign-off command reads it, by proof and over random
+       cycles where the proof is incomplete
+   * - ``scan_en`` and ``scan_mode`` are held at 0
+     - all that either does when high: the shift path, the test clock
+       multiplexers, the reset bypass, the ``fmt_clk`` switch held on its
+       ``bc_clk`` leg and capture into the chains
+     - ``check_scan`` for the length and polarity of each chain. The sign-off
+       gate-level simulation runs the bench's scan-mode phase without delays,
+       and sign-off slack times ``shift`` at every corner. Nothing covers a
+       capture followed by a shift.
+
 Scan shift simulation
 ---------------------
 
@@ -259,11 +314,10 @@ passes only where the check fails for the expected reason.
 What the checks leave out
 -------------------------
 
-The equivalence proof covers the functional modes alone, with ``scan_en`` and
-``scan_mode`` at 0. It does not look for glitches on clocks and resets or
-judge clock-domain crossings, since the block has several clocks. The shift
-path, the scan outputs and the capture of functional data into the chains are
-not part of it. The memories are compared at their pins, not by content.
+The equivalence proof covers the functional modes alone. What its settings
+leave unjudged, and what covers it, is listed under Equivalence. The scan
+outputs are not part of it, and the memories are compared at their pins, not
+by content.
 
 The shift simulation observes the length and polarity of each chain, not the
 order of the flops within it, so two links exchanged inside one chain go
