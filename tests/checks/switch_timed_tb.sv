@@ -112,6 +112,14 @@ module switch_timed_tb;
                                   "u_formatter.ser_valid/CLK", "u_formatter.held_word[72]/CLK",
                                   "u_formatter.held_word[49]/CLK"};
 
+  // core_clk at the ungated register pins with the longest and the shortest
+  // high phase at the slow corner
+  localparam int CORE_POINTS = 2;
+  wire [CORE_POINTS-1:0] core_points;
+  assign core_points[0] = dut.\g_lane[1].u_lane.tap_sample[3]$_DFF_P_ .CLK;
+  assign core_points[1] = dut.\g_lane[0].u_lane.tap_sample[114]$_DFF_P_ .CLK;
+  string core_point_names [CORE_POINTS] = '{"g_lane[1].u_lane.tap_sample[3]/CLK", "g_lane[0].u_lane.tap_sample[114]/CLK"};
+
   wire bc_leg_enable = dut.\u_clocks.u_fmt_bc_and .B;
   wire bc2x_leg_enable = dut.\u_clocks.u_fmt_bc2x_and .B;
   wire bc_reset_n = dut.\u_clocks.u_rst_bc_sync.u_bypass .X;
@@ -481,6 +489,91 @@ module switch_timed_tb;
     last_output_clock = $realtime;
   end
 
+  // steady phases
+  // a phase of fmt_clk counts where the output has run at one rate for two
+  // frames at both of its edges, and goes to the bin of that rate
+  localparam int STEADY_FRAMES = 2;
+  localparam int DUTY_POINTS = POINTS + CORE_POINTS;
+  localparam int DUTY_BINS = 3;
+  localparam int CORE_BIN = 2;
+  string bin_names [DUTY_BINS] = '{"fmt_clk at 10.24 Gb/s", "fmt_clk at 5.12 Gb/s", "core_clk"};
+  realtime bin_halves [DUTY_BINS] = '{BC2X_PERIOD / 2, BC_PERIOD / 2, CORE_PERIOD / 2};
+  realtime steady_shortest [DUTY_POINTS][DUTY_BINS][2];
+  realtime steady_longest [DUTY_POINTS][DUTY_BINS][2];
+  int steady_count [DUTY_POINTS][DUTY_BINS][2];
+  realtime steady_edge [DUTY_POINTS];
+  int steady_bin [DUTY_POINTS];
+
+  initial begin
+    for (int point = 0; point < DUTY_POINTS; point++) begin
+      steady_bin[point] = -1;
+      for (int bin = 0; bin < DUTY_BINS; bin++) begin
+        steady_shortest[point][bin] = '{1.0e9, 1.0e9};
+        steady_longest[point][bin] = '{0.0, 0.0};
+        steady_count[point][bin] = '{0, 0};
+      end
+    end
+  end
+
+  function automatic int fmt_bin();
+    if ($realtime < PLL_FROM || state != RUN || frames_since_change < STEADY_FRAMES) return -1;
+    return slow;
+  endfunction
+
+  function automatic void steady_edge_at(int point, int bin, logic value);
+    if ($isunknown(value)) bin = -1;
+    if (bin >= 0 && bin == steady_bin[point]) begin
+      automatic realtime length = $realtime - steady_edge[point];
+      automatic int kind = !value;
+      if (length < steady_shortest[point][bin][kind]) steady_shortest[point][bin][kind] = length;
+      if (length > steady_longest[point][bin][kind]) steady_longest[point][bin][kind] = length;
+      steady_count[point][bin][kind]++;
+    end
+    steady_edge[point] = $realtime;
+    steady_bin[point] = bin;
+  endfunction
+
+  for (genvar point = 0; point < POINTS; point++) begin : g_steady_fmt
+    always @(fmt_points[point]) steady_edge_at(point, fmt_bin(), fmt_points[point]);
+  end
+
+  for (genvar point = 0; point < CORE_POINTS; point++) begin : g_steady_core
+    always @(core_points[point]) steady_edge_at(POINTS + point, $realtime >= PLL_FROM ? CORE_BIN : -1, core_points[point]);
+  end
+
+  function automatic void report_steady(int bin);
+    realtime high [2] = '{1.0e9, 0.0};
+    realtime low [2] = '{1.0e9, 0.0};
+    realtime half = bin_halves[bin];
+    realtime departures [4];
+    realtime departure = 0.0;
+    int first = bin == CORE_BIN ? POINTS : 0;
+    int last = bin == CORE_BIN ? DUTY_POINTS - 1 : POINTS - 1;
+    for (int point = first; point <= last; point++) begin
+      string name = point < POINTS ? point_names[point] : core_point_names[point - POINTS];
+      if (steady_count[point][bin][0] == 0 || steady_count[point][bin][1] == 0) begin
+        fail($sformatf("no steady phases of %s at %s", bin_names[bin], name));
+        continue;
+      end
+      $display("steady %s at %s: high %0.4f to %0.4f ns, low %0.4f to %0.4f ns, half period %0.4f ns, %0d phases",
+               bin_names[bin], name, steady_shortest[point][bin][1], steady_longest[point][bin][1],
+               steady_shortest[point][bin][0], steady_longest[point][bin][0], half,
+               steady_count[point][bin][0] + steady_count[point][bin][1]);
+      // the switch output is no register pin
+      if (point == SWITCH_OUTPUT) continue;
+      if (steady_shortest[point][bin][1] < high[0]) high[0] = steady_shortest[point][bin][1];
+      if (steady_longest[point][bin][1] > high[1]) high[1] = steady_longest[point][bin][1];
+      if (steady_shortest[point][bin][0] < low[0]) low[0] = steady_shortest[point][bin][0];
+      if (steady_longest[point][bin][0] > low[1]) low[1] = steady_longest[point][bin][0];
+    end
+    departures = '{half - high[0], high[1] - half, half - low[0], low[1] - half};
+    foreach (departures[index]) begin
+      if (departures[index] > departure) departure = departures[index];
+    end
+    $display("steady %s at the register clock pins: high %0.4f to %0.4f ns, low %0.4f to %0.4f ns, %0.4f ns at most from half the period %0.4f ns",
+             bin_names[bin], high[0], high[1], low[0], low[1], departure, half);
+  endfunction
+
   // AHB-Lite master, one transfer at a time
   task automatic transfer(input logic [15:0] address, input logic write, input logic [31:0] data,
                           output logic [31:0] read_data, output realtime finished, input bit on_edge = 0);
@@ -686,6 +779,9 @@ module switch_timed_tb;
       if (reference[point][0] > 1.0e8 || reference[point][1] > 1.0e8) begin
         fail($sformatf("no steady phases at %s", point_names[point]));
       end
+    end
+    for (int bin = 0; bin < DUTY_BINS; bin++) begin
+      report_steady(bin);
     end
     $display("switch output edges up to %0.4f ns after their pll edge, serializer outputs settled up to %0.4f ns after their clock (limit %0.4f ns)",
              latest_switch_delay, latest_output_change, OUTPUT_WINDOW);
