@@ -190,3 +190,13 @@ standard-cell area.
      - 0 (KLayout: none)
      - 39,886, 726,114 (sign-off)
      - `Release run from a clean checkout <s04_release.rst>`_
+   * - r20
+     - 963639c
+     - clock report and timed rate switch on the final layout of r19
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+     - as r19
+     - `Clock stage tables, duty cycle and pads <r20_stage_tables.rst>`_
