@@ -20,7 +20,7 @@ export PIN_HOR_LAYER PIN_VER_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export POWER_NET GROUND_NET RAIL_WIDTH MET4_STRAP_WIDTH MET4_STRAP_PITCH MET4_STRAP_OFFSET
 export MET5_STRAP_WIDTH MET5_STRAP_PITCH MET5_STRAP_OFFSET TAP_CELL TAP_DISTANCE
 export SCAN_CHAINS PLACE_DENSITY PADDED_MASTERS MAX_FANOUT PORT_REGISTER_GAP PORT_REGISTER_MARGIN PORT_BUFFER_CELL
-export FAST_LIB TYPICAL_LIB CTS_TARGET CTS_SPINE_PITCH CTS_REGIONS_PER_STAGE CTS_MIN_TAP_SINKS CTS_SPINE_SPREAD CTS_TEST_MUX_CELL CTS_SPINE_LEAD_CELL CTS_SPINE_CELL CTS_TAP_CELL CTS_TAP_INVERTER CTS_GATE_TAP_CELL CTS_GATE_TAP_INVERTER CTS_ENABLE_DELAY_CELL CTS_ROOT_BUFFER CTS_BUFFERS
+export FAST_LIB TYPICAL_LIB CTS_TARGET CTS_SPINE_PITCH CTS_REGIONS_PER_STAGE CTS_MIN_TAP_SINKS CTS_SPINE_SPREAD CTS_TEST_MUX_CELL CTS_SCAN_CLOCK_BUFFER CTS_SPINE_LEAD_CELL CTS_FEED CTS_TRUNK_PITCH CTS_BAND_SPINES CTS_SWITCH_CELLS CTS_SPINE_CELL CTS_TAP_CELL CTS_TAP_INVERTER CTS_GATE_TAP_CELL CTS_GATE_TAP_INVERTER CTS_TAP_ROOT_CELL CTS_TAP_ROOT_INVERTER CTS_GATES_ON_SPINE CTS_ENABLE_DELAY_CELL CTS_ROOT_BUFFER CTS_BUFFERS
 export CTS_GATE_CELL CTS_MAX_SLEW CTS_PAD_CELLS CTS_PAD_ROUNDS CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
 export REPAIR_DONT_USE SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 export CLOCK_MIN_ROUTING_LAYER CLOCK_MAX_ROUTING_LAYER GLOBAL_ROUTE_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN ANTENNA_SIGNOFF_MARGIN DETAIL_ROUTE_ITERATIONS
@@ -28,7 +28,7 @@ export FILL_CELLS PHYSICAL_CELLS EXTRACTION_RULES CLOCK_TRIM_LIMIT CLOCK_TRIM_AL
 
 .PHONY: area_account all synth floorplan taps pdn scan_swap global_place stitch place report picture \
         check_floorplan check_floorplan_bad early times clean FORCE \
-        cts cts_repair shift_repair global_route detail_route clock_trim eco eco_shift fill final gds route clocks clocks_cts clocks_bad \
+        cts cts_repair shift_repair global_route detail_route clock_trim eco_shift eco eco_limits fill final gds route clocks clocks_cts clocks_bad \
         timing routed_picture signoff_slack
 
 all: report picture check_floorplan
@@ -96,7 +96,7 @@ $(eval $(call layout_stage,stitch,$(FLOW)/global_place/$(DESIGN).odb,$(SCAN_CHAI
 $(eval $(call layout_stage,place,$(FLOW)/stitch/$(DESIGN).odb,$(PLACE_SETTINGS) $(PORT_REGISTER_GAP) $(PORT_REGISTER_MARGIN) $(PORT_BUFFER_CELL),$(SDC_FILES)))
 
 # clock trees, repair at all three corners, routing, fill and the final files
-CTS_SETTINGS = $(CTS_TARGET) $(CTS_SPINE_PITCH) $(CTS_REGIONS_PER_STAGE) $(CTS_MIN_TAP_SINKS) $(CTS_SPINE_SPREAD) $(CTS_TEST_MUX_CELL) $(CTS_SPINE_LEAD_CELL) $(CTS_SPINE_CELL) $(CTS_TAP_CELL) $(CTS_TAP_INVERTER) $(CTS_GATE_TAP_CELL) $(CTS_GATE_TAP_INVERTER) $(CTS_ENABLE_DELAY_CELL) \
+CTS_SETTINGS = $(CTS_TARGET) $(CTS_SPINE_PITCH) $(CTS_REGIONS_PER_STAGE) $(CTS_MIN_TAP_SINKS) $(CTS_SPINE_SPREAD) $(CTS_TEST_MUX_CELL) $(CTS_SCAN_CLOCK_BUFFER) $(CTS_SPINE_LEAD_CELL) $(CTS_FEED) $(CTS_TRUNK_PITCH) $(CTS_BAND_SPINES) $(CTS_SWITCH_CELLS) $(CTS_SPINE_CELL) $(CTS_TAP_CELL) $(CTS_TAP_INVERTER) $(CTS_GATE_TAP_CELL) $(CTS_GATE_TAP_INVERTER) $(CTS_TAP_ROOT_CELL) $(CTS_TAP_ROOT_INVERTER) $(CTS_GATES_ON_SPINE) $(CTS_ENABLE_DELAY_CELL) \
   $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_GATE_CELL) $(CTS_MAX_SLEW) $(CTS_TOOL_ARGS) $(CTS_PAD_CELLS) $(CTS_PAD_ROUNDS) $(REPAIR_DONT_USE)
 REPAIR_SETTINGS = $(SETUP_MARGIN) $(HOLD_MARGIN) $(ROUTE_HOLD_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN) $(REPAIR_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 ROUTE_SETTINGS = $(REPAIR_DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_ROUTING_LAYER) $(CLOCK_MAX_ROUTING_LAYER) \
@@ -113,9 +113,10 @@ $(eval $(call layout_stage,detail_route,$(FLOW)/global_route/$(DESIGN).odb,$(ROU
 ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK)
 ECO_ENV = CORNERS="slow fast" ESTIMATE_HOOK=$(ESTIMATE_HOOK) REPAIR_MARGINS=
 $(eval $(call layout_stage,clock_trim,$(FLOW)/detail_route/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(CLOCK_TRIM_LIMIT) $(CLOCK_TRIM_ALLOWANCE),$(ECO_INPUTS) $(CLOCK_TRIM_EDITS),$(ECO_ENV) CLOCK_TRIM_EDITS=$(CLOCK_TRIM_EDITS)))
-$(eval $(call layout_stage,eco,$(FLOW)/clock_trim/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_EDITS)))
-$(eval $(call layout_stage,eco_shift,$(FLOW)/eco/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_SHIFT_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_SHIFT_EDITS)))
-$(eval $(call layout_stage,fill,$(FLOW)/eco_shift/$(DESIGN).odb,$(FILL_CELLS)))
+$(eval $(call layout_stage,eco,$(FLOW)/eco_shift/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_EDITS)))
+$(eval $(call layout_stage,eco_shift,$(FLOW)/clock_trim/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_SHIFT_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_SHIFT_EDITS)))
+$(eval $(call layout_stage,eco_limits,$(FLOW)/eco/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_LIMITS_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_LIMITS_EDITS)))
+$(eval $(call layout_stage,fill,$(FLOW)/eco_limits/$(DESIGN).odb,$(FILL_CELLS)))
 $(eval $(call layout_stage,final,$(FLOW)/fill/$(DESIGN).odb,$(PHYSICAL_CELLS) $(EXTRACTION_RULES) $(ROUTE_SETTINGS)))
 
 # the router's congestion and results, from its log
@@ -139,7 +140,7 @@ $(FLOW)/final/$(DESIGN).gds: $(FLOW)/final/$(DESIGN).odb $(FLOW_SCRIPTS)/gds.py
 	@tail -1 $(FLOW)/final/gds.log
 
 # cells and area that each stage adds, by role
-AREA_STAGES = floorplan taps scan_swap place cts cts_repair shift_repair global_route detail_route clock_trim eco eco_shift
+AREA_STAGES = floorplan taps scan_swap place cts cts_repair shift_repair global_route detail_route clock_trim eco_shift eco eco_limits
 area_account: $(foreach s,$(AREA_STAGES),$(FLOW)/area/$(s).txt) scripts/area_account.py
 	@python3 scripts/area_account.py $(foreach s,$(AREA_STAGES),$(s)=$(FLOW)/area/$(s).txt) | tee $(FLOW)/area/account.txt
 

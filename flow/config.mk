@@ -82,7 +82,19 @@ CTS_SPINE_SPREAD = 20
 # the test multiplexers, from the RTL's mux2_2: 0.07 to 0.15 ns sooner at the
 # slow corner on the core and bc_clk legs
 CTS_TEST_MUX_CELL = sky130_fd_sc_hd__mux2_8
-CTS_SPINE_LEAD_CELL = sky130_fd_sc_hd__clkinv_4
+# port buffer of scan_clk beside the multiplexers, 0.05 ns sooner at the slow
+# corner than a clkbuf_16
+CTS_SCAN_CLOCK_BUFFER = sky130_fd_sc_hd__buf_8
+# a lead inverter beside the multiplexer drives the first stage of each
+# band's trunk, so that the multiplexer sees one light load
+CTS_SPINE_LEAD_CELL = sky130_fd_sc_hd__clkinv_8
+# express trunk to the middle of each clock's regions, a stage every 1,000 um
+CTS_FEED = middle
+CTS_TRUNK_PITCH = 1000
+# spines of their own along the bands beyond the macro rows
+CTS_BAND_SPINES = 1
+# switch gates with rise and fall delays closer together than the RTL's sizes
+CTS_SWITCH_CELLS = u_fmt_or sky130_fd_sc_hd__or2_4 u_fmt_bc_and sky130_fd_sc_hd__and2_4 u_fmt_bc2x_and sky130_fd_sc_hd__and2_4
 CTS_SPINE_CELL = sky130_fd_sc_hd__clkinv_16
 # register taps drive only the root buffer of their tree, which stands beside
 # them; gate taps drive their gates
@@ -90,6 +102,12 @@ CTS_TAP_CELL = sky130_fd_sc_hd__clkbuf_4
 CTS_TAP_INVERTER = sky130_fd_sc_hd__clkinv_2
 CTS_GATE_TAP_CELL = sky130_fd_sc_hd__clkbuf_16
 CTS_GATE_TAP_INVERTER = sky130_fd_sc_hd__clkinv_8
+# after the trees are built, a register tap takes over its tree's root
+CTS_TAP_ROOT_CELL = sky130_fd_sc_hd__clkbuf_16
+CTS_TAP_ROOT_INVERTER = sky130_fd_sc_hd__clkinv_8
+# a gate tap on a true stretch whose gates come latest is taken out, and its
+# gates hang on the spine
+CTS_GATES_ON_SPINE = 1
 CTS_ENABLE_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
 CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
@@ -133,11 +151,12 @@ DETAIL_ROUTE_ITERATIONS = 64
 # edits of the routed database: the clock pads trimmed on extracted wires to
 # this latest register arrival at ss in shift, each point landing at most the
 # allowance below it, then the committed repairs in func10g and in shift
-CLOCK_TRIM_LIMIT = 4.40
+CLOCK_TRIM_LIMIT = 4.30
 CLOCK_TRIM_ALLOWANCE = 0.25
 CLOCK_TRIM_EDITS = flow/eco/clock_trim.tcl
 ECO_EDITS = flow/eco/repairs.tcl
 ECO_SHIFT_EDITS = flow/eco/repairs_shift.tcl
+ECO_LIMITS_EDITS = flow/eco/limits_shift.tcl
 
 # fill and final files
 FILL_CELLS = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1

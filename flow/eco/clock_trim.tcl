@@ -189,6 +189,7 @@ proc trim {point excess} {
       }
     }
     if {$pick eq ""} {
+      lappend ::untrimmed [list $point $excess]
       return
     }
     lassign $pick pad cell taken
@@ -199,12 +200,13 @@ proc trim {point excess} {
 }
 
 set trimmed {}
+set untrimmed {}
 set gate_taps_needed {}
 # a pad fed by a spine stays, since a change at it reroutes the whole spine
 # net, whose detour then costs more than the pad
 proc on_spine {pad} {
   foreach iterm [[[$pad findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^clock_[a-z0-9]+_(spine|lead)} [[$iterm getInst] getName]]} {
+    if {[$iterm isOutputSignal] && [regexp {^clock_[a-z0-9]+_(spine|lead|trunk|riser)} [[$iterm getInst] getName]]} {
       return 1
     }
   }
@@ -262,5 +264,9 @@ foreach entry $trimmed {
   } else {
     swap_pad $pad $cell
   }
+}
+foreach entry $untrimmed {
+  lassign $entry point excess
+  puts [format "clock trim: %s stays %.3f ns over the limit, no pad left to trim" $point $excess]
 }
 puts "clock trim: [llength $trimmed] pads changed, limit $limit ns"

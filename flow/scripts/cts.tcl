@@ -129,7 +129,9 @@ proc merge_small {groups_name} {
 
 # middle band between the macro rows, where the spines run
 set south_top 0
+set south_bottom 1e9
 set north_bottom 1e9
+set north_top 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -137,8 +139,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[regexp {u_avg_ram} [$inst getName]]} {
     set south_top [expr {max($south_top, [microns [$box yMax]])}]
+    set south_bottom [expr {min($south_bottom, [microns [$box yMin]])}]
   } elseif {[regexp {u_ped_ram} [$inst getName]]} {
     set north_bottom [expr {min($north_bottom, [microns [$box yMin]])}]
+    set north_top [expr {max($north_top, [microns [$box yMax]])}]
   }
 }
 set middle [expr {($south_top + $north_bottom) / 2.0}]
@@ -212,12 +216,22 @@ foreach name {bc core bc2x hclk} {
   $mux swapMaster [$db findMaster $::env(CTS_TEST_MUX_CELL)]
 }
 
+# the switch gates, sized for edges of equal delay: the RTL's or2 falls about
+# 0.5 ns later than it rises at the slow corner, which the fmt_clk high phase
+# keeps all the way to the registers
+foreach {name cell} $::env(CTS_SWITCH_CELLS) {
+  set inst [instance u_clocks.$name]
+  $inst setDoNotTouch 0
+  $inst swapMaster [$db findMaster $cell]
+}
+
 # scan_clk reaches all five multiplexers through its port buffer, which the
-# functional modes see as data and size for data
+# functional modes see as data and size for data; at this load a data buffer
+# passes the edge sooner than a clock buffer of the same drive
 set scan_driver [driver_of [[instance u_clocks.u_core_tmux] findITerm A1]]
 if {[regexp {__(buf|clkbuf)_} [[$scan_driver getMaster] getName]]} {
   $scan_driver setDoNotTouch 0
-  $scan_driver swapMaster [$db findMaster $::env(CTS_ROOT_BUFFER)]
+  $scan_driver swapMaster [$db findMaster $::env(CTS_SCAN_CLOCK_BUFFER)]
   lassign [center [instance u_clocks.u_core_tmux]] x y
   $scan_driver setLocation [dbu [expr {$x - 8}]] [dbu $y]
   $scan_driver setDoNotTouch 1
@@ -286,35 +300,105 @@ foreach bterm [$block getBTerms] {
 }
 set port_registers [lsort -unique $port_registers]
 
-# spines: the first stage beside the multiplexer or switch, then one every few
-# regions to the east, each feeding the next and the register and gate taps of
-# its regions. Inverters carry the trunk, since they are twice as fast as
-# buffers at this load, and a tap on an inverted stretch is an inverter, so
-# that every tap gives the true clock.
+# trunks and spines: an express trunk without taps carries each clock from its
+# multiplexer or switch to the middle of the clock's regions, where a spine
+# starts each way along every band that holds its registers. A band beyond a
+# macro row gets spines of its own, fed by a riser at the feed point, so that
+# its trees start beside their registers instead of crossing the row. Near and
+# far regions are reached through about the same length of wire, so the trees
+# need little padding. Inverters carry the clock, since they are twice as
+# fast as buffers at this load, and a tap on an inverted stretch is an
+# inverter, so that every tap gives the true clock.
 set tap_inverter $::env(CTS_TAP_INVERTER)
+set trunk_pitch $::env(CTS_TRUNK_PITCH)
+set stage_length [expr {$per_stage * $pitch}]
+set core_box [$block getCoreArea]
+set band_y(south) [expr {([microns [$core_box yMin]] + $south_bottom) / 2.0}]
+set band_y(north) [expr {($north_top + [microns [$core_box yMax]]) / 2.0}]
+array set band_offset {core 8 bc 0 fmt -8}
 set tap_nets {}
 set pad_points {}
 set spine_nets {}
 set fixed {}
+
+proc region_x {region} {
+  return [expr {max($::west + 30, $::west + $region * $::pitch)}]
+}
+
+proc add_stage {name input x y} {
+  set stage [add_cell $name $::spine_cell $input $x $y]
+  lappend ::fixed $stage
+  set output [output_net $stage]
+  lappend ::spine_nets [$output getName]
+  return $stage
+}
+
+# the taps of one region and band, on the spine where it passes; the middle
+# band's spine also carries the serializer's output registers
+proc add_taps {clock region band trunk positive y} {
+  upvar 1 registers registers region_gates region_gates
+  set x [region_x $region]
+  set node_cell [expr {$positive ? $::tap_cell : $::tap_inverter}]
+  set groups [list $band -1]
+  if {$band eq "middle"} {
+    set groups {middle -3 port -9}
+    if {!$::env(CTS_BAND_SPINES)} {
+      set groups {south -6 middle -3 north 0 port -9}
+    }
+  }
+  foreach {group offset} $groups {
+    if {![info exists registers($region,$group)]} {
+      continue
+    }
+    set tap [add_cell clock_${clock}_tap${region}_$group $node_cell $trunk [expr {$x + 12}] [expr {$y + 3 * $offset}]]
+    move_loads $registers($region,$group) [output_net $tap]
+    lappend ::tap_nets [[output_net $tap] getName]
+    lappend ::pad_points [list $clock [$tap getName] [$tap findITerm A]]
+    lappend ::fixed $tap
+  }
+  if {![info exists region_gates($region,$band)]} {
+    return
+  }
+  set gate_cell [expr {$positive ? $::env(CTS_GATE_TAP_CELL) : $::env(CTS_GATE_TAP_INVERTER)}]
+  set name clock_${clock}_gates$region[expr {$band eq "middle" ? "" : "_$band"}]
+  set tap [add_cell $name $gate_cell $trunk [expr {$x + 12}] [expr {$y + 6}]]
+  set gate_net [output_net $tap]
+  # gates sit beside their tap, so that their own trees start at the spine
+  set count 0
+  foreach iterm $region_gates($region,$band) {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $gate_net
+    set gate [$iterm getInst]
+    $gate setLocation [dbu [expr {$x + 24 + 10 * ($count % 4)}]] [dbu [expr {$y + 10 + 3 * ($count / 4)}]]
+    if {$::env(CTS_GATE_CELL) ne ""} {
+      $gate swapMaster [$::db findMaster $::env(CTS_GATE_CELL)]
+    }
+    incr count
+  }
+  # the tap drives its gates itself, one stage fewer than a tree of its own
+  lappend ::pad_points [list $clock [$tap getName] [$tap findITerm A]]
+  lappend ::fixed $tap
+}
+
 foreach clock {core bc fmt} {
   set root $roots($clock)
   array unset registers
   array unset region_gates
+  set gate_iterms {}
   foreach iterm [loads_of $root] {
     set inst [$iterm getInst]
     # the switch enables and legs stay on the multiplexer outputs
     if {[lsearch -exact $switch $inst] >= 0} {
       continue
     }
-    set region [region_of $inst]
     if {[lsearch -exact $gates $inst] >= 0} {
-      lappend region_gates($region) $iterm
+      lappend gate_iterms $iterm
+    } elseif {[lsearch -exact $::port_registers $inst] >= 0} {
+      lappend registers([region_of $inst],port) $iterm
     } else {
-      if {[lsearch -exact $::port_registers $inst] >= 0} {
-        lappend registers($region,port) $iterm
-      } else {
-        lappend registers($region,[band_of $inst]) $iterm
-      }
+      lappend registers([region_of $inst],[band_of $inst]) $iterm
     }
   }
   # copied gates hang on the original's clock
@@ -323,79 +407,131 @@ foreach clock {core bc fmt} {
     if {[$clock_iterm getNet] eq "NULL"} {
       set original [$block findInst [regsub {_r\d+[ns]?$} [$gate getName] {}]]
       if {[[[$original findITerm CLK] getNet] getName] eq [$root getName]} {
-        lappend region_gates([region_of $gate]) $clock_iterm
+        lappend gate_iterms $clock_iterm
       }
     }
   }
-  merge_small registers
-  set regions [array names region_gates]
-  foreach key [array names registers] {
-    lappend regions [lindex [split $key ,] 0]
+  # each gate stands among its registers by now, so its band is theirs
+  foreach iterm $gate_iterms {
+    set gate [$iterm getInst]
+    set band [expr {$::env(CTS_BAND_SPINES) ? [band_of $gate] : "middle"}]
+    lappend region_gates([region_of $gate],$band) $iterm
   }
-  set last [lindex [lsort -integer $regions] end]
+  merge_small registers
+  set regions {}
+  set bands {}
+  foreach key [concat [array names registers] [array names region_gates]] {
+    lassign [split $key ,] region kind
+    lappend regions $region
+    lappend bands [expr {$kind eq "port" || !$::env(CTS_BAND_SPINES) ? "middle" : $kind}]
+  }
+  set regions [lsort -integer -unique $regions]
+  set first [lindex $regions 0]
+  set last [lindex $regions end]
 
   foreach iterm [$root getITerms] {
     if {[$iterm isOutputSignal]} {
       lassign [center [$iterm getInst]] root_x root_y
     }
   }
-  # a small lead cell keeps the multiplexer's load light, so that its edge
-  # stays sharp and the bc_clk leg of the switch is as fast as the bc2x_clk
-  # leg; the first spine stage drives the west region and the first pitch,
-  # and further east each region's taps hang on the trunk where it arrives,
-  # beside the stage that carries it on
-  set lead [add_cell clock_${clock}_lead $::env(CTS_SPINE_LEAD_CELL) $root [expr {$root_x + 6}] $root_y]
-  lappend fixed $lead
-  lappend spine_nets [[output_net $lead] getName]
-  set buffer [add_cell clock_${clock}_spine0 $spine_cell [output_net $lead] [expr {$root_x + 12}] $root_y]
-  lappend fixed $buffer
-  set trunk [output_net $buffer]
-  set positive [expr {[inverting $lead] == [inverting $buffer]}]
-  for {set region 0} {$region <= $last} {incr region} {
-    lappend spine_nets [$trunk getName]
-    set x [expr {max($west + 30, $west + $region * $pitch)}]
-    set next $trunk
-    set next_positive $positive
-    if {$region > 0 && $region < $last && $region % $per_stage == 0} {
-      set buffer [add_cell clock_${clock}_spine$region $spine_cell $trunk $x $spine_y($clock)]
-      lappend fixed $buffer
-      set next [output_net $buffer]
-      set next_positive [expr {$positive != [inverting $buffer]}]
+
+  # feed point halfway between the outermost regions, or at the root
+  if {$::env(CTS_FEED) eq "middle"} {
+    set feed_x [expr {([region_x $first] + [region_x $last]) / 2.0}]
+  } else {
+    set feed_x [expr {$root_x + 12}]
+  }
+
+  # express trunk, its first stage beside the root; an optional lead cell
+  # keeps the root's load light
+  set net $root
+  set positive 1
+  if {$::env(CTS_SPINE_LEAD_CELL) ne ""} {
+    set lead [add_cell clock_${clock}_lead $::env(CTS_SPINE_LEAD_CELL) $net [expr {$root_x + 6}] $root_y]
+    lappend fixed $lead
+    set net [output_net $lead]
+    lappend spine_nets [$net getName]
+    set positive [expr {![inverting $lead]}]
+  }
+  set root_net $net
+  set root_positive $positive
+
+  # along each band, a spine each way from the feed point, a stage every few
+  # regions, and each region's taps on the spine where it passes. Each band
+  # has a trunk of its own from the root, first up or down, then east, so
+  # that no band waits for a riser off another's trunk.
+  foreach band [lsort -unique $bands] {
+    if {$band eq "middle"} {
+      set y $spine_y($clock)
+    } else {
+      set y [expr {$band_y($band) + $band_offset($clock)}]
     }
-    set node_cell [expr {$positive ? $tap_cell : $tap_inverter}]
-    foreach band {south middle north port} offset {-6 -3 0 -9} {
-      if {![info exists registers($region,$band)]} {
+    set suffix [expr {$band eq "middle" ? "" : "_$band"}]
+    set rise [expr {abs($y - $root_y)}]
+    set length [expr {$rise + $feed_x - $root_x - 12}]
+    set count [expr {max(1, int(ceil($length / $trunk_pitch)))}]
+    set net $root_net
+    set positive $root_positive
+    for {set index 0} {$index < $count} {incr index} {
+      set along [expr {$index * $length / $count}]
+      if {$index == 0} {
+        set x [expr {$root_x + 12}]
+        set stage_y $root_y
+      } elseif {$along <= $rise} {
+        set x [expr {$root_x + 12}]
+        set stage_y [expr {$root_y + ($y > $root_y ? $along : -$along)}]
+      } else {
+        set x [expr {$root_x + 12 + $along - $rise}]
+        set stage_y [expr {$y + 5.44}]
+      }
+      set stage [add_stage clock_${clock}_trunk$suffix$index $net $x $stage_y]
+      set net [output_net $stage]
+      set positive [expr {$positive != [inverting $stage]}]
+    }
+    set band_feed $net
+    set band_positive $positive
+    set band_regions {}
+    foreach key [concat [array names registers] [array names region_gates]] {
+      lassign [split $key ,] region kind
+      if {$kind eq $band || ($band eq "middle" && ($kind eq "port" || !$::env(CTS_BAND_SPINES)))} {
+        lappend band_regions $region
+      }
+    }
+    set band_regions [lsort -integer -unique $band_regions]
+    foreach side {east west} sign {1 -1} {
+      set side_regions {}
+      foreach region $band_regions {
+        if {($sign > 0) == ([region_x $region] >= $feed_x)} {
+          lappend side_regions $region
+        }
+      }
+      if {[llength $side_regions] == 0} {
         continue
       }
-      set tap [add_cell clock_${clock}_tap${region}_$band $node_cell $trunk [expr {$x + 12}] [expr {$spine_y($clock) + 3 * $offset}]]
-      move_loads $registers($region,$band) [output_net $tap]
-      lappend tap_nets [[output_net $tap] getName]
-      lappend pad_points [list $clock [$tap getName] [$tap findITerm A]]
-      lappend fixed $tap
-    }
-    if {[info exists region_gates($region)]} {
-      set gate_cell [expr {$positive ? $::env(CTS_GATE_TAP_CELL) : $::env(CTS_GATE_TAP_INVERTER)}]
-      set tap [add_cell clock_${clock}_gates$region $gate_cell $trunk [expr {$x + 12}] [expr {$spine_y($clock) + 6}]]
-      # gates sit beside their tap, so that their own trees start at the spine
-      set count 0
-      foreach iterm $region_gates($region) {
-        if {[$iterm getNet] ne "NULL"} {
-          $iterm disconnect
+      set walk {}
+      if {$sign > 0} {
+        for {set region [lindex $side_regions 0]} {$region <= [lindex $side_regions end]} {incr region} {
+          lappend walk $region
         }
-        $iterm connect [output_net $tap]
-        set gate [$iterm getInst]
-        $gate setLocation [dbu [expr {$x + 24 + 10 * ($count % 4)}]] [dbu [expr {$spine_y($clock) + 10 + 3 * ($count / 4)}]]
-        if {$::env(CTS_GATE_CELL) ne ""} {
-          $gate swapMaster [$db findMaster $::env(CTS_GATE_CELL)]
+      } else {
+        for {set region [lindex $side_regions end]} {$region >= [lindex $side_regions 0]} {incr region -1} {
+          lappend walk $region
         }
-        incr count
       }
-      # the tap drives its gates itself, one stage fewer than a tree of its own
-      lappend pad_points [list $clock [$tap getName] [$tap findITerm A]]
-      lappend fixed $tap
+      set stage [add_stage clock_${clock}_spine_${band}_${side}0 $band_feed $feed_x $y]
+      set trunk [output_net $stage]
+      set positive [expr {!$band_positive}]
+      set next 1
+      foreach region $walk {
+        while {abs([region_x $region] - $feed_x) > $next * $stage_length} {
+          set stage [add_stage clock_${clock}_spine_${band}_${side}$next $trunk [expr {$feed_x + $sign * $next * $stage_length}] $y]
+          set trunk [output_net $stage]
+          set positive [expr {!$positive}]
+          incr next
+        }
+        add_taps $clock $region $band $trunk $positive $y
+      }
     }
-    set trunk $next
-    set positive $next_positive
   }
   set spine_nets [lsort -unique $spine_nets]
 }
@@ -447,9 +583,40 @@ clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] \
   -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -apply_ndr none {*}$::env(CTS_TOOL_ARGS)
 set_propagated_clock [all_clocks]
 
-# the root of each tree stands beside the tap or gate that drives it, so that
-# the small driver sees a short wire and the root buffer drives the long ones
-foreach net_name [concat $tap_nets $gated_nets] {
+# a register tap takes over the root of its tree, one stage fewer: the tree
+# builder's root buffer beside it goes, and the tap, sized up, drives the
+# first level itself
+proc merge_root {net} {
+  set loads [loads_of $net]
+  if {[llength $loads] != 1} {
+    return
+  }
+  set root_buffer [[lindex $loads 0] getInst]
+  if {![regexp {__clkbuf_} [[$root_buffer getMaster] getName]]} {
+    return
+  }
+  set tap [driver_of [lindex $loads 0]]
+  set root_net [output_net $root_buffer]
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      set output $iterm
+    }
+  }
+  odb::dbInst_destroy $root_buffer
+  odb::dbNet_destroy $net
+  $output connect $root_net
+  # the larger tap is legalized once more, then held again
+  $tap setPlacementStatus PLACED
+  $tap swapMaster [$::db findMaster [expr {[inverting $tap] ? $::env(CTS_TAP_ROOT_INVERTER) : $::env(CTS_TAP_ROOT_CELL)}]]
+}
+foreach net_name $tap_nets {
+  merge_root [$block findNet $net_name]
+}
+
+# the root of each gated tree stands beside its gate, so that the gate sees a
+# short wire and the root buffer drives the long ones
+foreach net_name $gated_nets {
   set net [$block findNet $net_name]
   set loads [loads_of $net]
   if {[llength $loads] != 1} {
@@ -464,14 +631,13 @@ foreach net_name [concat $tap_nets $gated_nets] {
   if {[llength [lsearch -all -inline -not -regexp [lmap iterm $below_root {[[$iterm getInst] getMaster] getName}] {__clkbuf_}]] > 0} {
     continue
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [center [$iterm getInst]] x y
-    }
-  }
+  lassign [center [driver_of [lindex $loads 0]]] x y
   $root_buffer setLocation [dbu [expr {$x + 4}]] [dbu $y]
 }
 detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus FIRM
+}
 
 # clock pins below a net, through the tree's buffers
 proc pins_below {net} {
@@ -554,9 +720,57 @@ proc remove_pad {name iterm} {
   $iterm connect $input
 }
 
+# while the latest point is a gate behind a buffering gate tap, the tap goes
+# and its gates hang on the spine itself, one stage sooner
+proc latest_point {} {
+  estimate_parasitics -placement
+  array unset ::late
+  set worst ""
+  set worst_late -1e9
+  foreach point $::pad_points {
+    lassign $point kind name iterm
+    if {[info exists ::gates_below($name)]} {
+      continue
+    }
+    set late [expr {$::target - [need $name]}]
+    if {$late > $worst_late} {
+      set worst_late $late
+      set worst $point
+    }
+  }
+  return $worst
+}
+
+set bypassed 0
+while {$::env(CTS_GATES_ON_SPINE)} {
+  lassign [latest_point] kind name iterm
+  if {$kind ne "gate"} {
+    break
+  }
+  set tap [driver_of $iterm]
+  if {![string match clock_*_gates* [$tap getName]] || [inverting $tap]} {
+    break
+  }
+  set spine [[$tap findITerm A] getNet]
+  set gated [output_net $tap]
+  foreach load [loads_of $gated] {
+    $load disconnect
+    $load connect $spine
+  }
+  set tap_name [$tap getName]
+  set pad_points [lsearch -all -inline -not -index 1 -exact $pad_points $tap_name]
+  set fixed [lsearch -all -inline -not -exact $fixed $tap]
+  unset gates_below($tap_name)
+  odb::dbInst_destroy $tap
+  odb::dbNet_destroy $gated
+  incr bypassed
+}
+puts "cts: $bypassed gate taps taken out"
+
 # where the spine and the trees cannot reach the target, the latest point
 # sets it, so that the trees stay balanced
 estimate_parasitics -placement
+array unset late
 set natural 0.0
 foreach point $pad_points {
   lassign $point kind name iterm
@@ -600,7 +814,13 @@ foreach stage {taps gates} {
       if {![info exists largest($name)]} {
         set largest($name) 0
       }
-      foreach {cell delay} [lrange $pad_cells $largest($name) end] {
+      # the pad that a spine feeds is the finest, because the trim on the
+      # routed database leaves it alone; larger ones go behind it
+      set open [lrange $pad_cells $largest($name) end]
+      if {[llength $pads($name)] == 0 && [lsearch -exact $spine_nets [[$iterm getNet] getName]] >= 0} {
+        set open [lrange $pad_cells end-1 end]
+      }
+      foreach {cell delay} $open {
         if {$need > $delay - 0.5 * $finest} {
           add_pad $name $iterm $cell
           incr changed
