@@ -10,6 +10,9 @@ pnr_run = $(PNR) $(1) > $(2) 2>&1
 # estimates after the clock tree follow the extraction rules
 ESTIMATE_HOOK = tools/estimates.tcl
 
+# the repairs' own settings after the clock tree
+REPAIR_HOOK = tools/repair_settings.tcl
+
 # repair on extracted wires after detailed routing
 ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
 
