@@ -108,14 +108,22 @@ CTS_TAP_ROOT_INVERTER = sky130_fd_sc_hd__clkinv_8
 # a gate tap on a true stretch whose gates come latest is taken out, and its
 # gates hang on the spine
 CTS_GATES_ON_SPINE = 1
+# estimated slew at the slow corner past which a tree net is split between
+# its driver and a copy, or a tap gives its tree's root back; sign-off's
+# extraction reads such nets about 25% slower than the flow's
+CTS_SPLIT_SLEW = 0.32
 CTS_ENABLE_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
 CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 # slew at the registers at the slow corner, for about 0.14 ns at the typical one
 CTS_MAX_SLEW = 0.22
-# pad cells with their delay in place at the slow corner, largest first
-CTS_PAD_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 0.90 sky130_fd_sc_hd__clkdlybuf4s15_1 0.36 sky130_fd_sc_hd__clkbuf_1 0.19
+# pad cells with their delay in place at the slow corner, largest first: on a
+# true stretch cells that rise slower than they fall, on an inverted stretch
+# (in front of an inverting tap) cells that fall slower, since the test
+# multiplexers and the switch lengthen the high phase by 0.3 to 0.55 ns
+CTS_PAD_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 0.90 sky130_fd_sc_hd__clkdlybuf4s25_1 0.60 sky130_fd_sc_hd__clkdlybuf4s15_1 0.36 sky130_fd_sc_hd__clkbuf_1 0.19
+CTS_INVERTED_PAD_CELLS = sky130_fd_sc_hd__dlymetal6s6s_1 0.75 sky130_fd_sc_hd__dlymetal6s4s_1 0.57 sky130_fd_sc_hd__dlymetal6s2s_1 0.38 sky130_fd_sc_hd__clkbuf_1 0.19
 CTS_PAD_ROUNDS = 16
 CLOCK_INSERTION_LIMIT = 4.5
 CLOCK_SKEW_LIMIT = 0.6

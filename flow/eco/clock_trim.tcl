@@ -9,7 +9,8 @@
 # that a spine feeds stays, since a change there reroutes the whole spine.
 set limit $::env(CLOCK_TRIM_LIMIT)
 set allowance $::env(CLOCK_TRIM_ALLOWANCE)
-set pad_cells $::env(CTS_PAD_CELLS)
+# the pad cells of each polarity; a pad is only swapped within its own list
+set pad_lists [list $::env(CTS_PAD_CELLS) $::env(CTS_INVERTED_PAD_CELLS)]
 
 proc pad_output {pad} {
   foreach iterm [$pad getITerms] {
@@ -145,9 +146,14 @@ proc swap_pad {pad cell} {
 proc steps_of {pad} {
   set measured [pad_delay $pad]
   set master [[$pad getMaster] getName]
-  set nominal [dict get $::pad_cells $master]
+  foreach cells $::pad_lists {
+    if {[dict exists $cells $master]} {
+      set pad_cells $cells
+    }
+  }
+  set nominal [dict get $pad_cells $master]
   set steps {}
-  dict for {cell delay} $::pad_cells {
+  dict for {cell delay} $pad_cells {
     if {$delay < $nominal} {
       lappend steps [list $pad $cell [expr {$measured * ($nominal - $delay) / $nominal}]]
     }

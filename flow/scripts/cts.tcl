@@ -583,17 +583,26 @@ clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets] \
   -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) -apply_ndr none {*}$::env(CTS_TOOL_ARGS)
 set_propagated_clock [all_clocks]
 
+proc worst_slew {net} {
+  set worst 0.0
+  foreach iterm [loads_of $net] {
+    set worst [expr {max($worst, [get_property [get_pins [pin_name $iterm]] slew_max_rise])}]
+  }
+  return $worst
+}
+
 # a register tap takes over the root of its tree, one stage fewer: the tree
 # builder's root buffer beside it goes, and the tap, sized up, drives the
-# first level itself
+# first level itself. Where the tap's slower input edge then leaves the net
+# slow, the root comes back beside it, to be split below.
 proc merge_root {net} {
   set loads [loads_of $net]
   if {[llength $loads] != 1} {
-    return
+    return ""
   }
   set root_buffer [[lindex $loads 0] getInst]
   if {![regexp {__clkbuf_} [[$root_buffer getMaster] getName]]} {
-    return
+    return ""
   }
   set tap [driver_of [lindex $loads 0]]
   set root_net [output_net $root_buffer]
@@ -609,10 +618,49 @@ proc merge_root {net} {
   # the larger tap is legalized once more, then held again
   $tap setPlacementStatus PLACED
   $tap swapMaster [$::db findMaster [expr {[inverting $tap] ? $::env(CTS_TAP_ROOT_INVERTER) : $::env(CTS_TAP_ROOT_CELL)}]]
+  return $tap
 }
+
+proc restore_root {tap} {
+  set root_net [output_net $tap]
+  lassign [center $tap] x y
+  $tap swapMaster [$::db findMaster [expr {[inverting $tap] ? $::env(CTS_TAP_INVERTER) : $::env(CTS_TAP_CELL)}]]
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      set output $iterm
+    }
+  }
+  set net [odb::dbNet_create $::block "[$tap getName]_net"]
+  $net setSigType CLOCK
+  $output connect $net
+  set root [odb::dbInst_create $::block [$::db findMaster $::env(CTS_ROOT_BUFFER)] "clkbuf_0_[$tap getName]_net"]
+  $root setLocation [dbu [expr {$x + 4}]] [dbu $y]
+  $root setPlacementStatus PLACED
+  [$root findITerm A] connect $net
+  foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $root_net
+    }
+  }
+}
+
+set merged {}
 foreach net_name $tap_nets {
-  merge_root [$block findNet $net_name]
+  set tap [merge_root [$block findNet $net_name]]
+  if {$tap ne ""} {
+    lappend merged $tap
+  }
 }
+estimate_parasitics -placement
+set restored 0
+foreach tap $merged {
+  if {[worst_slew [output_net $tap]] > $::env(CTS_SPLIT_SLEW)} {
+    restore_root $tap
+    incr restored
+  }
+}
+puts "cts: [expr {[llength $merged] - $restored}] taps took over their root, $restored kept it"
 
 # the root of each gated tree stands beside its gate, so that the gate sees a
 # short wire and the root buffer drives the long ones
@@ -626,14 +674,53 @@ foreach net_name $gated_nets {
   if {![regexp {__clkbuf_} [[$root_buffer getMaster] getName]]} {
     continue
   }
-  # a root that also clocks registers itself stays where the tree put it
+  # a root that also clocks registers itself stays where the tree put it,
+  # unless the gate's edge reaches it slowly
   set below_root [loads_of [output_net $root_buffer]]
-  if {[llength [lsearch -all -inline -not -regexp [lmap iterm $below_root {[[$iterm getInst] getMaster] getName}] {__clkbuf_}]] > 0} {
+  if {[llength [lsearch -all -inline -not -regexp [lmap iterm $below_root {[[$iterm getInst] getMaster] getName}] {__clkbuf_}]] > 0 &&
+      [worst_slew $net] <= $::env(CTS_SPLIT_SLEW)} {
     continue
   }
   lassign [center [driver_of [lindex $loads 0]]] x y
   $root_buffer setLocation [dbu [expr {$x + 4}]] [dbu $y]
 }
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus FIRM
+}
+
+# a tree net whose far loads see a slow edge on the estimates is split: a
+# copy of its driver, beside it, takes the half of the loads along the
+# longer side. Such nets came out 30% slower at sign-off's extraction, past
+# the slew limit, and repairs leave clock nets alone.
+proc split_net {driver net} {
+  set loads [loads_of $net]
+  set xs [lmap iterm $loads {lindex [center [$iterm getInst]] 0}]
+  set ys [lmap iterm $loads {lindex [center [$iterm getInst]] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index 1 [lmap iterm $loads {list $iterm [lindex [center [$iterm getInst]] $axis]}]]
+  set half [lrange $sorted [expr {[llength $sorted] / 2}] end]
+  lassign [center $driver] x y
+  set copy [add_cell "[$driver getName]_split" [[$driver getMaster] getName] [[$driver findITerm A] getNet] [expr {$x + 6}] $y]
+  move_loads [lmap entry $half {lindex $entry 0}] [output_net $copy]
+  lappend ::fixed $copy
+}
+estimate_parasitics -placement
+set split 0
+set tree_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    lappend tree_drivers $inst
+  }
+}
+foreach driver $tree_drivers {
+  set net [output_net $driver]
+  if {[llength [loads_of $net]] > 1 && [worst_slew $net] > $::env(CTS_SPLIT_SLEW)} {
+    split_net $driver $net
+    incr split
+  }
+}
+puts "cts: $split tree nets split"
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus FIRM
@@ -697,6 +784,7 @@ proc need {name} {
 # target at the slow corner; a gate tap takes what all of its gates need, and
 # each gate then the rest. A pad that overshoots is taken out again.
 set pad_cells $::env(CTS_PAD_CELLS)
+set inverted_pad_cells $::env(CTS_INVERTED_PAD_CELLS)
 set finest [lindex $pad_cells end]
 set pad_count 0
 
@@ -805,8 +893,12 @@ foreach stage {taps gates} {
       }
       set need [need $name]
       # a cell that overshot is not tried again at the same point
+      # an inverted stretch takes cells that fall slower than they rise, a
+      # true one cells that rise slower, so that the pads take back some of
+      # the high phase that the multiplexers and the switch add
+      set cells [expr {[inverting [$iterm getInst]] ? $inverted_pad_cells : $pad_cells}]
       if {$need < -0.6 * $finest && [llength $pads($name)] > 0} {
-        set largest($name) [expr {[lsearch -exact $pad_cells [[[lindex $pads($name) end] getMaster] getName]] + 2}]
+        set largest($name) [expr {[lsearch -exact $cells [[[lindex $pads($name) end] getMaster] getName]] + 2}]
         remove_pad $name $iterm
         incr changed
         continue
@@ -814,13 +906,7 @@ foreach stage {taps gates} {
       if {![info exists largest($name)]} {
         set largest($name) 0
       }
-      # the pad that a spine feeds is the finest, because the trim on the
-      # routed database leaves it alone; larger ones go behind it
-      set open [lrange $pad_cells $largest($name) end]
-      if {[llength $pads($name)] == 0 && [lsearch -exact $spine_nets [[$iterm getNet] getName]] >= 0} {
-        set open [lrange $pad_cells end-1 end]
-      }
-      foreach {cell delay} $open {
+      foreach {cell delay} [lrange $cells $largest($name) end] {
         if {$need > $delay - 0.5 * $finest} {
           add_pad $name $iterm $cell
           incr changed
@@ -857,7 +943,7 @@ while {[llength $pending] > 0} {
   incr clock_nets
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
-    if {[regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|sdlclkp)_} [[$inst getMaster] getName]]} {
+    if {[regexp {__(clkbuf|clkinv|clkdlybuf4s\d+|sdlclkp)_} [[$inst getMaster] getName]] || [string match clock_pad* [$inst getName]]} {
       lappend pending [output_net $inst]
     }
   }

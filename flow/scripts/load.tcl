@@ -61,6 +61,10 @@ proc load_timing {mode} {
   if {[info exists ::env(ESTIMATE_HOOK)]} {
     source $::env(ESTIMATE_HOOK)
   }
+  # and the repairs take every end within reach
+  if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+    source $::env(REPAIR_HOOK)
+  }
 }
 
 # register that drives an output port, through buffers only
