@@ -4,33 +4,46 @@ Kingaroy-TPP clock trees
 Every clock of ``kingaroy_tpp`` enters at the west edge and passes its test
 multiplexer (``u_clocks.u_*_tmux``). ``fmt_clk`` also passes the switch, whose
 cells and enable flops are placed beside the multiplexers. The three clocks that
-reach the whole strip (``core_clk``, ``bc_clk`` and ``fmt_clk``) each have a
-spine of hand-placed inverters running east along the middle band. The tree
-builder works only below the spine's register taps and below the clock gates.
-Delay cells in front of the taps and gates then bring every register to one
-common latency. ``hclk`` serves the AHB slave at the west end with a tree of its
-own, padded at its root to the same latency. ``bc2x_clk`` drives only the switch
-leg and its enable flop, and has no tree.
+reach the whole strip (``core_clk``, ``bc_clk`` and ``fmt_clk``) are carried
+by express trunks to the middle of their regions, and from there by spines
+running east and west along each band that holds their registers: the middle
+band between the macro rows, the south band below the averages memories and
+the north band above the pedestal memories. The tree builder works only below
+the register taps and the clock gates on the spines. Delay cells in front of
+the taps and gates then bring every register to one common latency. ``hclk``
+serves the AHB slave at the west end with a tree of its own, padded at its root
+to the same latency, since in ``shift`` it is a branch of the scan clock.
+``bc2x_clk`` drives only the switch leg and its enable flop, and has no tree.
 
-Spines
-------
+Trunks and spines
+-----------------
 
-Each spine starts with a small lead inverter beside its multiplexer (for
-``fmt_clk``, beside ``u_fmt_or``), so that the multiplexer drives a light load.
-The test multiplexers are sized up from the RTL's ``mux2_2`` to ``mux2_8`` in
-the layout, which at the slow corner brings the first spine stage 0.07 ns
-sooner on ``core_clk`` and 0.15 ns sooner on ``bc_clk``, whose multiplexer
-also drives the switch leg.
-The lead drives the first spine stage, which carries the trunk up to the middle
-band and east. The strip is cut into regions, and a spine stage stands at every
-second region boundary, where it carries the trunk on. Inverters are used
-because a ``clkinv_16`` drives a 1 mm trunk in about half the time of a
-``clkbuf_16`` at the slow corner. Every region has a register tap for each band
-that holds registers of the clock (south, middle and north of the macro rows),
-a tap of its own for the serializer's output registers, and one gate tap for the
-clock gates of the region. All of them hang on the trunk where it passes. A tap
-on an inverted stretch of the trunk is an inverter, so that every tap gives the
-true clock.
+The strip is 5 mm long and fed from its west end, so the registers at the east
+end lie 4.7 mm of wire from the clock pins whatever the topology, about 2 ns at
+the slow corner. A spine that runs from the west end reaches the west regions
+2 ns sooner than the east ones, and every tree but the farthest then needs
+that difference in delay cells. Feeding each spine at the middle of its
+regions halves the spread of the wire lengths: the nearest regions are reached
+through 2.4 mm of trunk and the farthest through 4.7 mm, on either side. The
+trunk carries no taps, and the latest register is reached through the same
+length of wire as before, so wire rather than delay cells takes up most of
+the difference between near and far regions.
+
+Each multiplexer (for ``fmt_clk``, ``u_fmt_or``) drives one lead inverter
+beside it, which drives the first stage of one trunk for each band. A trunk
+climbs from the pins to its band, then runs east, with an inverter at least
+every 1,000 um, to the feed point halfway between the clock's westernmost and
+easternmost regions. There a spine stage starts each way, with a further stage
+every second region. Inverters are used because a ``clkinv_16`` drives a 1 mm
+trunk in about half the time of a ``clkbuf_16`` at the slow corner.
+
+The bands beyond the macro rows have spines of their own. With one spine in the
+middle band, a tree for the registers of a far band climbed 550 um through a
+channel between the memories and took one or two buffer levels more than a tree
+beside its tap, and the latest register of the layout came 0.45 ns later on the
+clock stage's estimates (run records r21 to r29). A trunk of its own
+for each band, rather than a riser off the middle band's trunk at the feed
+point, saves one stage on the far bands.
 
 .. list-table::
    :header-rows: 1
@@ -39,49 +52,74 @@ true clock.
      - Value
    * - test multiplexers
      - ``mux2_8`` (``mux2_2`` in the RTL)
-   * - lead and spine stages
-     - ``clkinv_4``, then ``clkinv_16``
+   * - switch gates
+     - ``or2_4`` and ``and2_4`` (``or2_2`` and ``and2_2`` in the RTL)
+   * - ``scan_clk`` port buffer
+     - ``buf_8`` beside the multiplexers
+   * - lead inverter
+     - ``clkinv_8``, one for each clock
+   * - trunk and spine stages
+     - ``clkinv_16``
    * - regions
-     - 10, 521 um wide (1,000 um nominal for a stage, two regions a stage, the
-       last region ending at the east core edge)
-   * - spine stages
-     - at regions 0, 2, 4, 6 and 8 (for ``fmt_clk`` up to 4), about 1,045 um
-       apart
-   * - register taps
-     - ``clkbuf_4`` or ``clkinv_2``, each with the tree's root buffer beside it
-   * - gate taps
-     - ``clkbuf_16`` or ``clkinv_8``, driving their gates directly
+     - 10, 521 um wide, the last ending at the east core edge
+   * - feed point
+     - halfway between the clock's outermost regions (x = 2,384 um for
+       ``core_clk``)
    * - spine rows
-     - middle band centre, ``core_clk`` 20 um above, ``fmt_clk`` 20 um below
-   * - trunk rule
+     - middle band centre (``core_clk`` 20 um above, ``fmt_clk`` 20 um below),
+       and the centre of the south and north bands (``core_clk`` 8 um above,
+       ``fmt_clk`` 8 um below)
+   * - register taps
+     - ``clkbuf_16`` or ``clkinv_8`` driving the first tree level, or
+       ``clkbuf_4`` or ``clkinv_2`` in front of the tree's own root where that
+       root's net is slow
+   * - gate taps
+     - ``clkbuf_16`` or ``clkinv_8``, driving their gates directly, taken out
+       where their gates come latest
+   * - trunk and spine rule
      - ``clock_spine``, three times the spacing of each layer at its default
        width, since a stage's delay comes from its driver and load and a wider
        wire only adds capacitance
-   * - trunk layers
+   * - trunk and spine layers
      - met3 and met4, as for every clock net that reaches no register
    * - clock gates
      - ``sky130_fd_sc_hd__sdlclkp_4``, one level, beside their gate tap
-   * - pad cells
-     - ``clkdlybuf4s50_1``, ``clkdlybuf4s15_1`` and ``clkbuf_1``
+   * - pad cells, true stretch
+     - ``clkdlybuf4s50_1``, ``clkdlybuf4s25_1``, ``clkdlybuf4s15_1``, ``clkbuf_1``
+   * - pad cells, inverted stretch
+     - ``dlymetal6s6s_1``, ``dlymetal6s4s_1``, ``dlymetal6s2s_1``, ``clkbuf_1``
 
-A register tap drives only the root buffer of its tree, which is moved beside
-the tap once the tree is built, so that the small tap sees a short wire. A root
-that also clocks registers directly stays where the tree builder put it. A band
-of a region with fewer than three registers joins the nearest group of the same
-band instead of taking a tap of its own, since a lone register on its own tap
-is reached by one long wire (197 ps of slew at the typical corner). The tree
-builder bounds the skew of each tree to 0.25 ns. Without a bound it clocked the
-mask memory 1 ns before the registers of its own tap.
+Taps and trees
+--------------
+
+Every region has a register tap for each band that holds registers of the
+clock, a tap of its own for the serializer's output registers, and one gate tap
+for each band's clock gates. All of them hang on the band's spine where it
+passes the region. A tap on an inverted stretch of a spine is an inverter, so
+that every tap gives the true clock. A band of a region with fewer than three
+registers joins the nearest group of the same band instead of taking a tap of
+its own, since a lone register on its own tap is reached by one long wire.
+
+Once the tree builder has built the tree below a register tap, the tap takes
+over the tree's root: the root buffer goes, and the tap, sized up, drives the
+first level itself, one stage fewer on every register. The root stays where
+its net's slew at the slow corner exceeds 0.28 ns on the placement estimates
+(``CTS_MERGE_SLEW``), since the tap sees a slower edge from the spine than it
+gave the root. A tree net whose slew exceeds 0.32 ns (``CTS_SPLIT_SLEW``) is
+split between its driver and a copy beside it, each driving the half of the
+loads along the net's longer side. Such nets came out about 30% slower at
+sign-off's extraction than on the estimates, past the 0.5 ns slew limit, and
+the repairs leave clock nets alone. The tree builder bounds the skew of each
+tree to 0.25 ns and builds leaf clusters of up to 40 registers over 250 um.
 
 A clock gate whose registers lie in several regions or bands is copied into
 each of them, with its enable and test enable shared, so that no gated tree
-crosses a region boundary or a macro row. A tree that spans two bands is
-routed through a channel that the tree builder does not see, and its slew
-broke the limit. Fewer than three registers in a band of a region join the
-copy of the nearest region in that band. The copies carry the gate's name with
-``_r``, the region number, and ``n`` or ``s`` for the north and south
-bands. The gates stand beside their gate tap, so that every gated tree starts
-at the spine like the register trees.
+crosses a region boundary or a macro row. Fewer than three registers in a band
+of a region join the copy of the nearest region in that band. The copies carry
+the gate's name with ``_r``, the region number, and ``n`` or ``s`` for the
+north and south bands. The gates stand beside their gate tap. While the latest
+point of the layout is a gate behind a buffering gate tap, that tap is taken
+out and its gates hang on the spine itself, one stage sooner.
 
 The serializer's output registers (``ser_word``, ``ser_valid``, ``ser_first``)
 are placed in a block directly above their pins before the rest of the logic,
@@ -103,10 +141,15 @@ the low phase of its leg. The enable flops are not part of any domain's skew,
 and are listed as clocked apart for port timing in the sign-off configuration.
 
 In ``func5g`` and ``shift`` the switch runs on its ``bc_clk`` leg, whose
-multiplexer also drives the ``bc_clk`` spine, so that leg is the later one. The
-trees are balanced in ``func5g`` for that reason. In ``shift``, ``scan_clk``
-reaches the five multiplexers through its port buffer, a ``clkbuf_16`` beside
-them, which puts about 0.25 ns on every tree in ``shift`` alone.
+multiplexer also drives the ``bc_clk`` lead, so that leg is the later one. The
+trees are balanced in ``func5g`` for that reason.
+
+``scan_clk`` reaches the five multiplexers through one port buffer beside them,
+since sign-off holds every port that switches in some mode to a buffer or pad,
+and ``scan_clk`` switches in the functional modes as data. The buffer is a
+``buf_8``, which at this load passes the edge 0.05 ns sooner at the slow corner
+than the ``clkbuf_16`` that the placement's port buffering gave it. It and the
+multiplexers' other input put 0.21 ns on every register in ``shift`` alone.
 
 Balancing
 ---------
@@ -116,33 +159,37 @@ latest register below each tap, gate tap and gate is timed at the slow corner
 with placed wires. Estimates then follow the extraction rules of the slow
 corner. Delay cells are added in front of each tap until its registers reach
 the target. A gate tap takes the delay that all of its gates need, and each
-gate then the rest. A cell that overshoots is taken out and a smaller one tried.
-
-The target is 3.5 ns. Where a point reaches its registers later than that, the
-latest one sets the common latency instead, so that the trees stay balanced.
-In r19 the trees are balanced to 4.04 ns on placed wires, set by the
-registers of the north band's tap at the east end (``clock_core_tap9_north``),
-with 250 pad cells and 56 gate copies. The spine's length sets the latency,
-about 0.45 ns for each stage. The tree
-as built is listed in ``build/flow/cts/clock_tree.rpt`` (cells, pad counts, and
+gate then the rest. A cell that overshoots is taken out and a smaller one
+tried. The target is 3.5 ns. Where a point reaches its registers later than
+that, the latest one sets the common latency instead. In r29 the trees are
+balanced to 3.788 ns on placed wires, set by ``clock_core_tap1_north``, with
+55 lead, trunk and spine cells, 56 gate copies and 154 pad cells. The tree as
+built is listed in ``build/flow/cts/clock_tree.rpt`` (cells, pad counts, and
 for each point its latency before padding and the remaining difference).
 
-Routing moves the arrivals by -0.08 to +0.51 ns from the balance at the slow
-corner, and not evenly. The spine wires carry more capacitance once routed
-than the placement estimate gives them, and a third of it is coupling. The
-roots of trees whose registers lie in the far bands drive up to 1.4 mm of
-routed wire, and some tree nets grow more where the router detours round
-crowded ground.
+The pad cells differ in how much later they fall than rise. The test
+multiplexers fall 0.30 ns later than they rise at the slow corner, and the
+switch's ``or2_4`` 0.24 ns later, so every register's high phase comes out
+longer than the low phase. A pad in front of a buffering tap passes the true
+clock, and is taken from cells that rise later than they fall
+(``clkdlybuf4s50_1``, 0.07 ns). A pad in front of an inverting tap passes the
+inverted clock, and is taken from cells that fall later than they rise
+(``dlymetal6s6s_1``, 0.30 ns), which on the true clock shortens the high
+phase.
 
-The ``clock_trim`` stage therefore trims the pads on the routed database,
-timed in ``shift`` at the slow corner on extracted wires. Every point whose
-latest register lies past 4.40 ns (``CLOCK_TRIM_LIMIT``) loses the smallest pad
-step that covers the excess: a pad swapped for a shorter one or taken out,
-landing at most 0.25 ns below the limit, or 0.5 ns where the pad cells offer
-nothing finer. A pad that a spine feeds is left alone, since a change there
-reroutes the whole spine, which then comes out longer than its first route.
-The ``eco`` and ``eco_shift`` stages then repair hold and limits in
-``func10g`` and in ``shift``. On r19 the trim changed 86 pads.
+Routing moves the arrivals from the balance at the slow corner, and not evenly:
+the spines carry more capacitance once routed than the placement estimate
+gives them. The ``clock_trim`` stage therefore trims the pads on the routed
+database, timed in ``shift`` at the slow corner on extracted wires. Every point
+whose latest register lies past 4.30 ns (``CLOCK_TRIM_LIMIT``) loses the
+smallest pad step that covers the excess: a pad swapped for a shorter one of
+its own list or taken out, landing at most 0.25 ns below the limit, or 0.5 ns
+where the pad cells offer nothing finer. A pad that a spine feeds is left
+alone, since a change there reroutes the whole spine, which then comes out
+longer than its first route. The ``eco_shift`` stage then repairs hold in
+``shift``, the ``eco`` stage setup, hold and limits in ``func10g``, and the
+``eco_limits`` stage slew and capacitance in ``shift`` on the extracted wires
+of the buffers that the two before it added.
 
 Limits
 ------
@@ -201,7 +248,7 @@ The report also lists:
 Measured
 --------
 
-Final layout of r19, extracted wires, in ns. Skew is the spread of the
+Final layout of r29, extracted wires, in ns. Skew is the spread of the
 arrivals.
 
 .. list-table::
@@ -214,37 +261,42 @@ arrivals.
      - ``hclk``
      - capture, hand-over, output skew
    * - ``func10g``, slow
-     - 3.782 to 4.288 (0.506)
-     - 3.926 to 4.221 (0.295)
-     - 3.926 to 4.126 (0.200)
-     - 4.014 to 4.020
-     - 0.382, 0.308, 0.200
+     - 3.589 to 4.042 (0.453)
+     - 3.698 to 4.061 (0.362)
+     - 3.698 to 3.859 (0.161)
+     - 3.694 to 3.710
+     - 0.339, 0.331, 0.362
    * - ``func10g``, fast
-     - 1.406 to 1.671 (0.265)
-     - 1.464 to 1.643 (0.179)
-     - 1.464 to 1.574 (0.109)
-     - 1.544 to 1.546
-     - 0.193, 0.120, 0.109
+     - 1.359 to 1.582 (0.223)
+     - 1.320 to 1.513 (0.193)
+     - 1.320 to 1.431 (0.111)
+     - 1.439 to 1.447
+     - 0.151, 0.140, 0.180
    * - ``func5g``, slow
-     - 3.782 to 4.288 (0.506)
-     - 3.946 to 4.221 (0.275)
-     - 3.980 to 4.180 (0.200)
-     - 4.014 to 4.020
-     - 0.382, 0.308, 0.221
+     - 3.589 to 4.042 (0.453)
+     - 3.724 to 4.061 (0.337)
+     - 3.791 to 3.952 (0.161)
+     - 3.694 to 3.710
+     - 0.339, 0.331, 0.269
    * - ``func5g``, fast
-     - 1.406 to 1.671 (0.265)
-     - 1.484 to 1.643 (0.159)
-     - 1.484 to 1.594 (0.109)
-     - 1.544 to 1.546
-     - 0.193, 0.120, 0.109
+     - 1.359 to 1.582 (0.223)
+     - 1.355 to 1.513 (0.158)
+     - 1.355 to 1.466 (0.111)
+     - 1.439 to 1.447
+     - 0.151, 0.140, 0.145
 
-In ``shift`` the registers are clocked from 4.044 to 4.550 ns (0.506) at the
-slow corner and from 1.507 to 1.772 ns (0.265) at the fast one.
+In ``shift`` the registers are clocked from 3.804 to 4.267 ns (0.463) at the
+slow corner and from 1.433 to 1.663 ns (0.230) at the fast one. Every
+insertion and skew limit is met in every mode at both corners, the insertion
+limit with at least 0.23 ns in hand. The latest register in ``shift`` at ss is
+``u_formatter.hand_valid``, behind the west end of the ``bc_clk`` south spine
+and two pads; the stages to it and to the earliest register are in the report
+and in the run records r21 to r29.
 
-Every skew limit is met in every mode at both corners, and the insertion limit
-in the functional modes at both corners and in ``shift`` at the fast corner.
-In ``shift`` the insertion limit is missed by 0.05 ns at the slow corner, at
-the east end of the core spine, whose natural latency carries the scan
-clock's port buffer and multiplexer on top of five spine stages
-(``runs/r15_clock_trim.rst``). The report lists the stages to the latest
-register of each clock.
+The high phase at the register clock pins exceeds half the period by up to
+0.56 ns on ``core_clk`` and 0.63 ns on ``fmt_clk`` at ss, against 0.3 ns, and
+by at most 0.22 ns at ff. Most of it comes from the test multiplexers, which
+fall 0.28 to 0.30 ns slower than they rise in every size of ``mux2``, and from
+the switch's ``or2_4`` (0.24 ns). It stays listed in the pending list of
+sign-off. The timed rate-switch simulation sees the steady ``fmt_clk`` low
+phase at 10.24 Gb/s from 5.78 to 5.87 ns at ss (6.2375 ns nominal).

@@ -200,3 +200,23 @@ standard-cell area.
      - as r19
      - as r19
      - `Clock stage tables, duty cycle and pads <r20_stage_tables.rst>`_
+   * - r21 to r28
+     - 87adf4a, 2b91506 and working copies between them
+     - routed, final
+     - -1.486 to +0.347 (see record)
+     - see record
+     - see record
+     - 0
+     - 0
+     - 39,886, as r19
+     - `Clock distribution fed at the middle of the strip <r21_clock_distribution.rst>`_
+   * - r29
+     - 2b91506
+     - final
+     - +0.270
+     - 0
+     - +0.045 (shift, ff)
+     - 0
+     - 0
+     - 39,886, as r19
+     - `Clock distribution fed at the middle of the strip <r21_clock_distribution.rst>`_
