@@ -220,3 +220,13 @@ standard-cell area.
      - 0
      - 39,886, as r19
      - `Clock distribution fed at the middle of the strip <r21_clock_distribution.rst>`_
+   * - s05
+     - 710c7d3
+     - whole sign-off run
+     - +0.320 (ss)
+     - 0
+     - +0.026 (shift, ff)
+     - 0
+     - 0 (KLayout: none)
+     - 39,886, 741,236 (sign-off)
+     - `Whole sign-off run of the layout of r29 <s05_signoff.rst>`_

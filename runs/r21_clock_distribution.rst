@@ -198,6 +198,76 @@ In r29 the latest register in ``shift`` is a padded one
 ``clock_core_tap1_north``. The clock trim found no point over its limit of
 4.30 ns and changed no pad.
 
+Pads and hold buffers, final layout, before (r19, as counted in r20) and after
+(r29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r19
+     - r29
+   * - pad cells
+     - 222
+     - 154
+   * - largest pad delay from a port to one register at ss
+     - 2.663 ns (``hclk`` and ``scan_clk``, 4 pads)
+     - 2.573 ns (``hclk`` and ``scan_clk``, 3 pads)
+   * - the same for ``core_clk`` / ``bc_clk`` / ``fmt_clk``
+     - 2.264 / 1.829 / 1.627 ns
+     - 1.495 / 1.818 / 1.344 ns
+   * - hold buffers (``hold*`` cells)
+     - 3,806
+     - 2,704
+
+``hclk`` serves only the AHB slave at the west end, where its natural latency
+is 1.1 ns, and is padded to the common latency because it is a branch of
+``scan_clk`` in ``shift``.
+
+Port buffer of ``scan_clk``
+---------------------------
+
+``scan_clk`` reaches the five test multiplexers through one buffer, which the
+placement's port buffering put there because ``scan_clk`` is data in the
+functional modes. A copy of the r19 layout with the buffer taken out and the
+pin wired to the multiplexers failed sign-off's electrical check
+(``port_buffers: 1 ports meet logic with no buffer or pad between:
+scan_clk``), so the pin keeps one driver, chosen by its delay to the core
+multiplexer's output in ``shift`` at ss on the r19 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Buffer output (ns)
+     - Multiplexer output (ns)
+   * - ``clkbuf_16`` (r19)
+     - 0.321
+     - 0.616
+   * - ``clkbuf_8``
+     - 0.305
+     - 0.609
+   * - ``buf_16``
+     - 0.326
+     - 0.619
+   * - ``buf_12``
+     - 0.285
+     - 0.577
+   * - ``buf_8``
+     - 0.271
+     - 0.569
+   * - ``buf_6``
+     - 0.264
+     - 0.568
+   * - ``buf_4``
+     - 0.294
+     - 0.611
+
+``buf_8`` was taken, 0.05 ns sooner than the ``clkbuf_16`` with drive to
+spare. The other clock pins (``core_clk``, ``bc_clk``, ``bc2x_clk``, ``hclk``)
+drive their multiplexer directly, with no port buffer. In ``shift`` the buffer
+and the multiplexer's other input still put about 0.21 ns on every register.
+
 Duty cycle
 ----------
 
