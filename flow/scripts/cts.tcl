@@ -300,11 +300,11 @@ foreach bterm [$block getBTerms] {
 }
 set port_registers [lsort -unique $port_registers]
 
-# trunks and spines: an express trunk without taps carries each clock from its
+# trunks and spines: express trunks without taps carry each clock from its
 # multiplexer or switch to the middle of the clock's regions, where a spine
 # starts each way along every band that holds its registers. A band beyond a
-# macro row gets spines of its own, fed by a riser at the feed point, so that
-# its trees start beside their registers instead of crossing the row. Near and
+# macro row gets a trunk and spines of its own, so that its trees start
+# beside their registers instead of crossing the row. Near and
 # far regions are reached through about the same length of wire, so the trees
 # need little padding. Inverters carry the clock, since they are twice as
 # fast as buffers at this load, and a tap on an inverted stretch is an
