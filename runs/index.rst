@@ -230,3 +230,13 @@ standard-cell area.
      - 0 (KLayout: none)
      - 39,886, 741,236 (sign-off)
      - `Whole sign-off run of the layout of r29 <s05_signoff.rst>`_
+   * - s06
+     - a5dc262
+     - release run, ``make signoff`` from a clean checkout
+     - +0.320 (ss)
+     - 0
+     - +0.026 (shift, ff)
+     - 0
+     - 0 (KLayout: none)
+     - 39,886, 741,236 (sign-off)
+     - `Release run of 1.1 from a clean checkout <s06_release.rst>`_
