@@ -41,3 +41,7 @@ after reading its start-up file, before the layout was loaded. The layout was
 the same as s05's, whose ``lvs`` passed with ``HOME`` set, and the run above
 set it too. The one commit between the two changes a comment of the clock
 stage.
+
+The test command of CI (``.ci/run``, ``HOME`` an empty folder) passed in a
+fresh clone of a5dc262: 14 steps passed, 0 failed, in 19 min 26 s, with a
+final DEF identical in content to this run's.
