@@ -157,7 +157,6 @@ proc stage_kind {name master} {
     {u_clocks.u_fmt_*} "switch"
     {clock_*_lead} "lead"
     {clock_*_trunk*} "trunk stage"
-    {clock_*_riser*} "riser"
     {clock_*_spine*} "spine stage"
     {clock_enable_delay_*} "enable delay"
     {clock_pad*} "pad"

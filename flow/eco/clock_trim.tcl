@@ -212,7 +212,7 @@ set gate_taps_needed {}
 # net, whose detour then costs more than the pad
 proc on_spine {pad} {
   foreach iterm [[[$pad findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^clock_[a-z0-9]+_(spine|lead|trunk|riser)} [[$iterm getInst] getName]]} {
+    if {[$iterm isOutputSignal] && [regexp {^clock_[a-z0-9]+_(spine|lead|trunk)} [[$iterm getInst] getName]]} {
       return 1
     }
   }

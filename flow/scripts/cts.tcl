@@ -325,6 +325,15 @@ proc region_x {region} {
   return [expr {max($::west + 30, $::west + $region * $::pitch)}]
 }
 
+# the band whose spine carries a group of registers or gates: the serializer's
+# output registers, and every group without band spines, hang on the middle one
+proc spine_band {kind} {
+  if {$kind eq "port" || !$::env(CTS_BAND_SPINES)} {
+    return middle
+  }
+  return $kind
+}
+
 proc add_stage {name input x y} {
   set stage [add_cell $name $::spine_cell $input $x $y]
   lappend ::fixed $stage
@@ -419,11 +428,11 @@ foreach clock {core bc fmt} {
   }
   merge_small registers
   set regions {}
-  set bands {}
+  set band_regions [dict create]
   foreach key [concat [array names registers] [array names region_gates]] {
     lassign [split $key ,] region kind
     lappend regions $region
-    lappend bands [expr {$kind eq "port" || !$::env(CTS_BAND_SPINES) ? "middle" : $kind}]
+    dict lappend band_regions [spine_band $kind] $region
   }
   set regions [lsort -integer -unique $regions]
   set first [lindex $regions 0]
@@ -460,7 +469,7 @@ foreach clock {core bc fmt} {
   # regions, and each region's taps on the spine where it passes. Each band
   # has a trunk of its own from the root, first up or down, then east, so
   # that no band waits for a riser off another's trunk.
-  foreach band [lsort -unique $bands] {
+  foreach band [lsort [dict keys $band_regions]] {
     if {$band eq "middle"} {
       set y $spine_y($clock)
     } else {
@@ -490,17 +499,9 @@ foreach clock {core bc fmt} {
     }
     set band_feed $net
     set band_positive $positive
-    set band_regions {}
-    foreach key [concat [array names registers] [array names region_gates]] {
-      lassign [split $key ,] region kind
-      if {$kind eq $band || ($band eq "middle" && ($kind eq "port" || !$::env(CTS_BAND_SPINES)))} {
-        lappend band_regions $region
-      }
-    }
-    set band_regions [lsort -integer -unique $band_regions]
     foreach side {east west} sign {1 -1} {
       set side_regions {}
-      foreach region $band_regions {
+      foreach region [lsort -integer -unique [dict get $band_regions $band]] {
         if {($sign > 0) == ([region_x $region] >= $feed_x)} {
           lappend side_regions $region
         }
@@ -508,15 +509,13 @@ foreach clock {core bc fmt} {
       if {[llength $side_regions] == 0} {
         continue
       }
+      # every region from the feed point out, with or without taps
+      if {$sign < 0} {
+        set side_regions [lreverse $side_regions]
+      }
       set walk {}
-      if {$sign > 0} {
-        for {set region [lindex $side_regions 0]} {$region <= [lindex $side_regions end]} {incr region} {
-          lappend walk $region
-        }
-      } else {
-        for {set region [lindex $side_regions end]} {$region >= [lindex $side_regions 0]} {incr region -1} {
-          lappend walk $region
-        }
+      for {set region [lindex $side_regions 0]} {$region != [lindex $side_regions end] + $sign} {incr region $sign} {
+        lappend walk $region
       }
       set stage [add_stage clock_${clock}_spine_${band}_${side}0 $band_feed $feed_x $y]
       set trunk [output_net $stage]
@@ -808,30 +807,31 @@ proc remove_pad {name iterm} {
   $iterm connect $input
 }
 
-# while the latest point is a gate behind a buffering gate tap, the tap goes
-# and its gates hang on the spine itself, one stage sooner
+# latency of every point before padding, and the latest point with its own
 proc latest_point {} {
   estimate_parasitics -placement
   array unset ::late
   set worst ""
-  set worst_late -1e9
+  set worst_late 0.0
   foreach point $::pad_points {
     lassign $point kind name iterm
     if {[info exists ::gates_below($name)]} {
       continue
     }
-    set late [expr {$::target - [need $name]}]
-    if {$late > $worst_late} {
-      set worst_late $late
+    set ::unpadded($name) [expr {$::target - [need $name]}]
+    if {$::unpadded($name) > $worst_late} {
+      set worst_late $::unpadded($name)
       set worst $point
     }
   }
-  return $worst
+  return [list $worst $worst_late]
 }
 
+# while the latest point is a gate behind a buffering gate tap, the tap goes
+# and its gates hang on the spine itself, one stage sooner
 set bypassed 0
 while {$::env(CTS_GATES_ON_SPINE)} {
-  lassign [latest_point] kind name iterm
+  lassign [lindex [latest_point] 0] kind name iterm
   if {$kind ne "gate"} {
     break
   }
@@ -857,20 +857,8 @@ puts "cts: $bypassed gate taps taken out"
 
 # where the spine and the trees cannot reach the target, the latest point
 # sets it, so that the trees stay balanced
-estimate_parasitics -placement
-array unset late
-set natural 0.0
-foreach point $pad_points {
-  lassign $point kind name iterm
-  if {[info exists gates_below($name)]} {
-    continue
-  }
-  set unpadded($name) [expr {$::target - [need $name]}]
-  if {$unpadded($name) > $natural} {
-    set natural $unpadded($name)
-    set latest_point $name
-  }
-}
+lassign [latest_point] point natural
+set latest_point [lindex $point 1]
 if {$natural > $target} {
   puts [format "cts: registers below %s are clocked at %.3f ns, past the target of %.3f ns" \
     [string map {\\ {}} $latest_point] $natural $target]
@@ -892,11 +880,11 @@ foreach stage {taps gates} {
         set pads($name) {}
       }
       set need [need $name]
-      # a cell that overshot is not tried again at the same point
       # an inverted stretch takes cells that fall slower than they rise, a
       # true one cells that rise slower, so that the pads take back some of
       # the high phase that the multiplexers and the switch add
       set cells [expr {[inverting [$iterm getInst]] ? $inverted_pad_cells : $pad_cells}]
+      # a cell that overshot is not tried again at the same point
       if {$need < -0.6 * $finest && [llength $pads($name)] > 0} {
         set largest($name) [expr {[lsearch -exact $cells [[[lindex $pads($name) end] getMaster] getName]] + 2}]
         remove_pad $name $iterm
