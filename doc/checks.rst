@@ -375,8 +375,9 @@ at four leaf registers from the west to the east end of the south band.
 
 The low-phase rule is relative because the clock path falls slower than it
 rises, so the steady low phase at 10.24 Gb/s is already shorter than
-6.2375 ns (5.40 ns at ss and 6.06 ns at ff on the layout of s02). A switch
-that cuts a phase still fails it. ``check_switch_timed_bad`` runs the bench on
+6.2375 ns (5.78 ns at ss and 6.07 ns at ff on the layout of r29). A switch
+that cuts a phase still fails it. The steady phases themselves are judged by
+the clock report's duty-cycle item, whose miss is listed. ``check_switch_timed_bad`` runs the bench on
 the rising-edge mutant of ``u_clocks.enable_bc2x`` and on an SDF that delays
 that enable by 5.5 ns, and passes only when both fail on a short high phase.
 

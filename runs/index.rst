@@ -200,15 +200,85 @@ standard-cell area.
      - as r19
      - as r19
      - `Clock stage tables, duty cycle and pads <r20_stage_tables.rst>`_
-   * - r21 to r28
-     - 87adf4a, 2b91506 and working copies between them
-     - routed, final
-     - -1.486 to +0.347 (see record)
-     - see record
-     - see record
+   * - r21
+     - working copy after 460589b
+     - final
+     - not kept
+     - not kept
+     - not kept
+     - not kept
      - 0
+     - 39,886, as r19; one trunk, band risers, merged taps: insertion 4.28 / 4.49 ns (functional / shift)
+     - `Clock distribution fed at the middle of the strip <r21_clock_distribution.rst>`_
+   * - r22
+     - working copy
+     - final
+     - not kept
+     - not kept
+     - not kept
+     - not kept
      - 0
-     - 39,886, as r19
+     - 39,886, as r19; first pad at a spine the finest: shift skew 0.651 ns, over the limit
+     - `Clock distribution fed at the middle of the strip <r21_clock_distribution.rst>`_
+   * - r23
+     - working copy
+     - final
+     - +0.052
+     - 0
+     - not kept
+     - not kept
+     - 0
+     - 39,886, as r19; a trunk for each band: insertion 4.14 / 4.36 ns; 5 slew pins (0.78 ns) after the shift repair
+     - `Clock distribution fed at the middle of the strip <r21_clock_distribution.rst>`_
+   * - r24
+     - working copy
+     - final
+     - +0.047, then -3.765
+     - not kept
+     - not kept
+     - not kept
+     - 0
+     - 39,886, as r19; lead inverters, gate taps taken out where latest; the shift repair at 50% slew margin buffered the bus read paths
+     - `Clock distribution fed at the middle of the strip <r21_clock_distribution.rst>`_
+   * - r25
+     - 87adf4a
+     - final
+     - +0.113
+     - 0
+     - +0.074 (shift, ff)
+     - not kept
+     - 0
+     - 39,886, as r19; routed repair order changed; sign-off: 6 slew pins over 0.5 ns (0.517)
+     - `Clock distribution fed at the middle of the strip <r21_clock_distribution.rst>`_
+   * - r26
+     - working copy
+     - final
+     - +0.026
+     - 0
+     - +0.046 (shift, ff)
+     - not kept
+     - 0
+     - 39,886, as r19; pads by polarity, slow tree nets split: 150 pads
+     - `Clock distribution fed at the middle of the strip <r21_clock_distribution.rst>`_
+   * - r27
+     - working copy
+     - final
+     - -1.486
+     - -406.1
+     - +0.088 (shift, ff)
+     - not kept
+     - 0
+     - 39,886, as r19; taps keep their root where fast only: bus read paths 2.4 ns short after an early stop of the repair
+     - `Clock distribution fed at the middle of the strip <r21_clock_distribution.rst>`_
+   * - r28
+     - working copy
+     - final
+     - +0.347
+     - 0
+     - +0.028 (shift, ff)
+     - not kept
+     - 0
+     - 39,886, as r19; r27 with the repair settings: shift insertion 4.385 ns, 0.115 ns in hand
      - `Clock distribution fed at the middle of the strip <r21_clock_distribution.rst>`_
    * - r29
      - 2b91506
