@@ -64,6 +64,9 @@ SCAN_CHAINS = 16
 PADDED_MASTERS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
 PLACE_DENSITY = 0.40
 MAX_FANOUT = 20
+# 1 keeps the buffers and sizes of the timing repairs on ideal clocks during
+# placement, 0 leaves setup to the repair after the tree
+PLACE_TIMING_REPAIR = 1
 # room between the serializer's output registers, which sit above their pins
 # and a little beyond them on each side
 PORT_REGISTER_GAP = 6

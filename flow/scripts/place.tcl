@@ -59,7 +59,8 @@ foreach entry $serializer {
 }
 
 # the stitch added nets between placed flops
-global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -keep_resize_below_overflow $::env(PLACE_TIMING_REPAIR)
 
 # a buffer at every port that switches, kept through later repairs; the scan
 # ports are constant in this mode, so their case is lifted for a moment
@@ -77,7 +78,9 @@ foreach bterm [$block getBTerms] {
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+if {$::env(PLACE_TIMING_REPAIR)} {
+  repair_timing -setup
+}
 
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters $::env(PADDED_MASTERS) -left 1 -right 1
