@@ -26,7 +26,7 @@ export REPAIR_DONT_USE SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN CA
 export CLOCK_MIN_ROUTING_LAYER CLOCK_MAX_ROUTING_LAYER GLOBAL_ROUTE_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN ANTENNA_SIGNOFF_MARGIN DETAIL_ROUTE_ITERATIONS
 export FILL_CELLS PHYSICAL_CELLS EXTRACTION_RULES CLOCK_TRIM_LIMIT CLOCK_TRIM_ALLOWANCE
 
-.PHONY: area_account all synth floorplan taps pdn scan_swap global_place stitch place report picture \
+.PHONY: area_account power_account all synth floorplan taps pdn scan_swap global_place stitch place report picture \
         check_floorplan check_floorplan_bad early times clean FORCE \
         cts cts_repair shift_repair global_route detail_route clock_trim eco_shift eco eco_limits fill final gds route clocks clocks_cts clocks_bad \
         timing routed_picture signoff_slack
@@ -140,7 +140,7 @@ $(FLOW)/final/$(DESIGN).gds: $(FLOW)/final/$(DESIGN).odb $(FLOW_SCRIPTS)/gds.py
 	@tail -1 $(FLOW)/final/gds.log
 
 # cells and area that each stage adds, by role
-AREA_STAGES = floorplan taps scan_swap place cts cts_repair shift_repair global_route detail_route clock_trim eco_shift eco eco_limits
+AREA_STAGES = floorplan taps scan_swap global_place stitch place cts cts_repair shift_repair global_route detail_route clock_trim eco_shift eco eco_limits
 area_account: $(foreach s,$(AREA_STAGES),$(FLOW)/area/$(s).txt) scripts/area_account.py
 	@python3 scripts/area_account.py $(foreach s,$(AREA_STAGES),$(s)=$(FLOW)/area/$(s).txt) | tee $(FLOW)/area/account.txt
 
@@ -148,6 +148,18 @@ $(FLOW)/area/%.txt: $(FLOW)/%/$(DESIGN).odb scripts/area_account.tcl
 	@mkdir -p $(@D)
 	@AREA_DB=$< AREA_OUT=$@.new $(call pnr_run,scripts/area_account.tcl,$(@D)/$*.log) || { tail -3 $(@D)/$*.log; exit 1; }
 	@mv $@.new $@
+
+# power of the sign-off workload by role, from the roles of the final database
+SIGNOFF_RUN ?= build/signoff/kingaroy_tpp
+$(FLOW)/area/roles.tsv: $(FLOW)/final/$(DESIGN).odb scripts/area_account.tcl
+	@mkdir -p $(@D)
+	@AREA_DB=$< AREA_OUT=$(@D)/roles_final.txt AREA_ROLES=$@.new $(call pnr_run,scripts/area_account.tcl,$(@D)/roles.log) || { tail -3 $(@D)/roles.log; exit 1; }
+	@mv $@.new $@
+
+power_account: $(FLOW)/area/roles.tsv scripts/power_account.py
+	python3 scripts/power_account.py --roles $< --instances $(SIGNOFF_RUN)/power/instances.tsv \
+	  --activity $(SIGNOFF_RUN)/activity/activity.tcl --report $(SIGNOFF_RUN)/report.json \
+	  --limits signoff/kingaroy_tpp.limits.toml --liberty $(SRAM_LIBS) --predict | tee $(FLOW)/area/power.txt
 
 # clock reports in every mode at both corners: after the tree on placed wires,
 # and on the final layout with extracted wires
