@@ -158,3 +158,65 @@ Findings of the second review
        edge and three the other, so the change after a run of two starts
        slot 3, whatever the release phase.
      - bench run ``lock``
+
+Review of the memory clock gates
+--------------------------------
+
+Release 1.2 clocks each memory port through its own clock gate, because the
+memory views charge internal power on every clock edge whether the port is
+selected or not. The change was reviewed by the same rule as the plan, against
+the requirements and the changed specification (Kingaroy-TPP specification,
+Memories), by working the slots of the frame, the AHB and refresh accesses,
+reset, lock and scan through the changed wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A port clocked only at its selected edges keeps its last registered
+       select. After the update write of pair B1 at the edge of slot 0, port 0
+       has no edge in slot 1, so with a saturated position the update read of
+       A1 on port 1 at that edge meets a write that is still in progress on
+       the same word, and the read is corrupted.
+     - serious
+     - Port 0 is also clocked at the edge after each write, where it samples
+       ``csb`` high.
+     - bench runs ``workload``, ``saturation``, ``ahb_resets`` (they failed
+       without the fix)
+   * - M2
+     - The mirror case on port 1. The macro's word line stays on from a read
+       until the port's next rising edge. Port 1 reads A1 at 9.98 ns and,
+       with B0 and B1 forwarded, has no edge until 49.90 ns, while port 0
+       writes A0, A1 and B0 into the same row at 19.96, 29.94 and 39.92 ns.
+       A pedestal read at slot 3 stays open through an AHB write of the same
+       word at slot 4, and a mask read at slot 3 through an AHB mask write.
+     - serious
+     - Port 1 is also clocked at the edge after each read. Port clock edges
+       in the ``workload`` run fall to 43% of the free-running count, against
+       35% without this fix.
+     - simulation of the bench with a checker of writes into a row that the
+       other port holds open: 832 such writes in ``workload`` and 4,894 in
+       ``tables`` without the fix, none with it
+   * - M3
+     - The macro models of the testbench have no open row, so the bench
+       passes with M2 present.
+     - serious (coverage)
+     - None in the bench, which is locked for this release. The checker of
+       M2 was run once and is not part of the regression.
+     - listed under Verification
+   * - M4
+     - Pedestals port 1 reads every pair from the slot lock on, while the
+       first four crossings after the lock are never output and only the
+       crossing before the first valid one feeds the peak finder. Without
+       ``dig_bcr`` the reads go on, four a frame in each lane, with no
+       result used.
+     - minor
+     - None: a few reads after each lock, and the block has no function
+       without ``dig_bcr``.
+     - not covered

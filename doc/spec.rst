@@ -275,12 +275,56 @@ Memories
      - {0, bunch[11:3]}
      - bunch[2:0] selects the bit
 
-Each macro sits behind ``tpp_sram_512x32`` or ``tpp_sram_1024x8`` and both its
-clocks are ``core_clk``. The macro samples its inputs at a rising edge and gives
-read data after the following falling edge, so the read register next to the
-port takes it at the next rising edge. Port 0 is read-write and port 1 reads.
+Each macro sits behind ``tpp_sram_512x32`` or ``tpp_sram_1024x8``, whose two
+clock gates (``u_port0_gate``, ``u_port1_gate``) take ``core_clk`` and give the
+clock of one port each. A gate's enable is the port's select, the same signal
+that drives its ``csb`` low, so a port is clocked at the edges at which it is
+selected, and at the edge after each write on port 0 and each read on port 1,
+at which it samples ``csb`` high. A macro port whose clock stays low after an
+access keeps the word line of that access on, so a port 1 read of a word that
+port 0 is still writing, or a port 0 write into a row that port 1 is still
+reading, would meet the other access. No port is clocked at any other edge. The
+macro samples its inputs at a rising edge and gives read data after the
+following falling edge, so the read register next to the port takes it at the
+next rising edge. Port 0 is read-write and port 1 reads.
 The band takes address bits 8 and 7, which lie on the bottom edge of the
 512x32 macro, because it changes only between luminosity blocks.
+
+.. list-table:: Edges at which each memory port is clocked, in ``func10g`` and ``func5g``
+   :header-rows: 1
+
+   * - Port
+     - Edges of slot
+     - Selected when
+   * - averages port 0
+     - 0, 2, 3, 4 and 1
+     - update write of a pair (updates enabled, crossing valid); in slot 1 an
+       AHB read or write of the averages, a refresh read, or the edge after
+       the write of slot 0
+   * - averages port 1
+     - 0 to 3 and 4
+     - update read of a pair (updates enabled, crossing valid), except a read
+       whose data is forwarded, and the edge after a read
+   * - pedestals port 0
+     - 4 and 0
+     - AHB write of the pedestals or refresh write, and the edge after it
+   * - pedestals port 1
+     - 0 to 3 and 4
+     - pedestal read of every pair after the slot lock; in slot 4 an AHB read
+       or the edge after the read of slot 3
+   * - mask port 0
+     - 4 and 0
+     - AHB read or write of the mask, and the edge after a write
+   * - mask port 1
+     - 1 and 3, 2 and 4
+     - train-position read after the slot lock, and the edge after it
+
+No port is clocked before the slot lock, since the AHB table accesses and the
+refresh wait for it too. The rates differ only in the output stage, so
+``func5g`` clocks the ports as ``func10g`` does. In scan shift (``scan_en``
+high) the test enable opens every gate, and every port is clocked at each
+``scan_clk`` edge through the same test multiplexer as the registers. In scan
+capture the gates follow their selects.
 
 Running-average update
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -303,10 +347,11 @@ Pedestal refresh
 
 A write of 1 to ``REFRESH.start`` copies every averages word of every lane to
 the pedestal word of the same address, starting at address 0. One word is
-copied in each frame in which no AHB access to the averages or pedestals takes
-slot 1: it is read on averages port 0 at the edge of slot 1 and written on
-pedestals port 0 at the edge of slot 4 of the same frame. An AHB access takes
-the slot, and that refresh step waits for the next frame. A pass takes 512
+copied in each frame in which no AHB access to the averages takes slot 1 and
+none to the pedestals takes slot 4: it is read on averages port 0 at the edge
+of slot 1 and written on pedestals port 0 at the edge of slot 4 of the same
+frame. An AHB access takes the slot, and that refresh step waits for the next
+frame. A pass takes 512
 frames (1,024 crossings) without AHB traffic. ``REFRESH.busy`` is high from the
 write until the last word is written.
 

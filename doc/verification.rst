@@ -326,3 +326,8 @@ The following is not checked:
 - transfers whose request the core drops without a reset, which only a
   ``rst_n`` shorter than its minimum produces;
 - clock pulses that do not change the output register.
+- a memory port whose word line stays on after its clock stops: the macro
+  models of the testbench act only at clock edges, so an access that meets
+  an open row of the other port passes unseen (Kingaroy-TPP design review,
+  item M3). The memory clock gates' closing edges were checked once with a
+  checker of such writes bound to the models, outside the regression.

@@ -193,6 +193,7 @@ module kingaroy_tpp #(
   tpp_train_position u_train (
     .clk_core    (clk_core),
     .rst_core_n  (rst_core_n),
+    .scan_en     (scan_en),
     .slot        (slot),
     .locked      (locked),
     .bc_bunch    (bc_bunch),

@@ -239,6 +239,7 @@ module tpp_lane (
 
   tpp_sram_512x32 u_avg_ram (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .p0_enable (average_port0_enable),
     .p0_write  (average_port0_write),
     .p0_addr   (average_port0_address),
@@ -251,6 +252,7 @@ module tpp_lane (
 
   tpp_sram_512x32 u_ped_ram (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .p0_enable (acc_ped_write),
     .p0_write  (1'b1),
     .p0_addr   (acc_addr),

@@ -1,6 +1,7 @@
 module tpp_train_position (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
   input  logic [2:0]  slot,
   input  logic        locked,
   input  logic [11:0] bc_bunch,
@@ -29,6 +30,7 @@ module tpp_train_position (
   // input register is the core end of that transfer
   tpp_sram_1024x8 u_mask_ram (
     .clk       (clk_core),
+    .scan_en   (scan_en),
     .p0_enable (mask_access),
     .p0_write  (mask_write),
     .p0_addr   (mask_addr),
