@@ -121,15 +121,26 @@ block's clock pins.
 ``make views_compare`` times 17 ports through each ``func10g`` and ``func5g``
 model and flat on the routed block at the same corner, with every port delay
 and clock uncertainty at zero on both sides. Each compared arc must agree
-within 10 ps, and the check fails on a larger difference, on an arc that has
+within 8 ps, and the check fails on a larger difference, on an arc that has
 a path on one side only, and on a report that is missing or ends without its
 verdict. Of the 34 arcs at each corner 32 are compared, and all 32 agree in
 each of the six models (run r29). Input arcs agree within 0.1 ps, latest
 clock-to-output times within 4.4 ps and earliest ones within 5.1 ps
-(``ser_valid`` at ss). The tolerance was 5 ps when it was set on the figures
-of r19, whose largest difference was 4.1 ps; it is now 0.2% of the tightest
-port budget, since the models read clock-to-output times from tables of input
-slew and output load.
+(``ser_valid`` at ss).
+
+The tolerance follows from the models' own error. Each output's tables take
+the load points of its driving cell, starting at the port's own wire, and the
+model writer leaves some of them out (``ser_valid`` rises with no point
+between 0.0087 and 0.0893 pF). Flat delay bends over such a span, so
+interpolation reads up to 5.8 ps early, which accounts for 4.8 ps of the
+earliest ``ser_valid`` figure above. The late clock-to-output tables also
+stand up to 6.1 ps above flat timing at their own index points, while the
+early ones agree within 0.6 ps. Swept over every index point and the midpoints
+between them, to 0.35 pF and 0.5 ns of clock slew at ss, tt and ff, no output
+arc is off by more than 6.1 ps and no input arc by more than 1.1 ps (run r29,
+``flow/scripts/views_model_error.tcl``). The 8 ps tolerance covers this with
+about 2 ps to spare. The model writer has no setting for its index points, so
+the same bound holds for a top that loads the ports differently.
 
 .. list-table::
    :header-rows: 1

@@ -129,10 +129,13 @@ $(VIEWS_CHECKS)/sdc/$(1)_$(2).rpt: $(VIEWS)/sdc/$(DESIGN)_$(1)_$(2).sdc $(FLOW_S
 endef
 
 # the Liberty arcs against flat timing of the layout at the ports
-# clock-to-output read from the model's tables differs from the flat path by a
-# few ps of interpolation (up to 5.1 ps so far); 10 ps is 0.2% of the
-# tightest port budget (5.6 ns)
-VIEWS_COMPARE_TOLERANCE = 0.010
+# the models carry errors of their own: the late clock-to-output tables
+# stand up to 6.1 ps above flat timing at their index points, and the writer
+# drops load points, so interpolation between those kept reads up to 5.8 ps
+# early. Over every load and clock slew within the models' limits no output
+# arc is off by more than 6.1 ps and no input arc by more than 1.1 ps (r29,
+# flow/scripts/views_model_error.tcl); 8 ps leaves room for another layout
+VIEWS_COMPARE_TOLERANCE = 0.008
 
 define views_compare_rule
 $(VIEWS)/compare/$(1)_$(2).rpt: $(VIEWS)/lib/$(DESIGN)_$(1)_$(2).lib $(VIEWS_INPUTS) $(FLOW_SCRIPTS)/views_compare.tcl $(SDC_FILES) flow/views.mk
