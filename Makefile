@@ -1,6 +1,13 @@
 include flow/config.mk
 include tools/tools.mk
 
+# the layout extractor of sign-off's lvs check crashes at start-up where HOME
+# is unset, so a run without one takes an empty folder under build/
+ifeq ($(HOME),)
+export HOME := $(CURDIR)/build/home
+$(shell mkdir -p $(HOME))
+endif
+
 FLOW = build/flow
 FLOW_SCRIPTS = flow/scripts
 SDC ?= constraints/kingaroy_tpp.sdc
