@@ -237,10 +237,12 @@ branches stay unreached:
 - the hold arm of the gain bank, whose gated clock runs only for a reset or a
   gain write while ``scan_en`` is low.
 
-Over all runs, coverage reaches 98.5 % of lines and 97.7 % of branches. Two
-draws of the mutants are run: the default draw catches 28 of 30 and 19 of 20
-in control logic, and ``--seed 2`` catches 29 of 30 and 19 of 20. The table
-lists each mutant that has survived a draw and what answers it.
+Over all runs, coverage reaches 98.5 % of lines and 97.8 % of branches. The
+default draw of the mutants catches 27 of 30 and 19 of 20 in control logic on
+the RTL with the memory clock gates. On the RTL of release 1.1 it caught 28
+of 30 and 19 of 20, and ``--seed 2`` 29 of 30 and 19 of 20; that second draw
+was not repeated on the gated RTL. The table lists each mutant that has
+survived a draw and what answers it.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -296,6 +298,15 @@ lists each mutant that has survived a draw and what answers it.
        specification fixes the lock exactly (Slot frame); a model that
        derives the first copy from the release time through the two-flop
        synchronizers of both domains would catch it
+   * - bit 29 of the forwarded copy of the written averages word
+       (``written_word``) stuck at 0 in lane 2
+     - not answered: the copy is used only for a read two cycles after the
+       write of the same word, which needs a saturated position, and its
+       bit 29 is bit 13 of tower 1's average. No run forwards such a word in
+       lane 2 with that bit set and then reads the average back or lets it
+       steer a later update that a table read shows. A forwarding run whose
+       averages in every lane reach 8,192 and are read back after the
+       forwarded updates would catch it
    * - ``pk_valid`` of one lane held high after reset
      - none: the extra loads of the formatter's pair registers fall in the
        inactive slot, whose pair tag matches the last active entry, so they

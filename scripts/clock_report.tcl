@@ -419,6 +419,39 @@ foreach crossing $crossings {
   spread "$title $from->$to" $objects
 }
 
+# memory ports: each port's clock pin behind its gate, for the record,
+# and the setup slack of the gate's enable at the gate
+set memory_pins [get_pins -quiet *u_macro/clk*]
+if {[llength $memory_pins] == 0} {
+  error "clock_report: no memory clock pins"
+}
+set memory_lines {}
+foreach pin $memory_pins {
+  set gate ""
+  set cursor $pin
+  while {$gate eq ""} {
+    lassign [driver_of $cursor] kind driver
+    if {$kind ne "pin"} {
+      error "clock_report: [get_full_name $pin] has no clock gate"
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match *sdlclkp* [get_property $cell ref_name]]} {
+      set gate $cell
+    } else {
+      set cursor [get_pins -of_objects $cell -filter "direction == input"]
+    }
+  }
+  set enable [get_pins -of_objects $gate -filter "lib_pin_name == GATE"]
+  set slack [get_property $enable slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    set slack_text "untimed"
+  } else {
+    set slack_text [format "%8.3f" $slack]
+  }
+  lappend memory_lines [format "%-52s %8.3f %8.3f %8s  %s" [get_full_name $pin] \
+    [arrival [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]] [arrival $pin] $slack_text [get_full_name $gate]]
+}
+
 # in shift every register shares scan_clk
 if {$mode eq "shift"} {
   set all {}
@@ -557,6 +590,12 @@ puts $file "pad cells $count: [join [lmap {master number} $pad_masters {format "
 puts $file "largest sum of pad cell delay from the port to a register"
 puts $file [format "%-10s %6s %8s %6s  %s" clock pads pad_ns on_path register]
 foreach line $pad_lines {
+  puts $file $line
+}
+puts $file ""
+puts $file "memory ports: late clock arrival at the gate and at the port, and the enable's setup slack at the gate (not judged)"
+puts $file [format "%-52s %8s %8s %8s  %s" port gate_ns port_ns enable gate]
+foreach line $memory_lines {
   puts $file $line
 }
 puts $file ""
