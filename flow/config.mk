@@ -134,8 +134,10 @@ CLOCK_SKEW_LIMIT = 0.6
 # repair after the tree; the probe buffer's metal lies on the rails, so the
 # router shorts it
 REPAIR_DONT_USE = $(DONT_USE) sky130_fd_sc_hd__probec_*
-# extracted routes read up to 0.7 ns slower than the placement's estimates on
-# the long wires between the bands, so setup is repaired with that in hand
+# the placement estimates read the slack of the worst paths 0.04 ns over
+# sign-off's on average, with a spread (sigma) of 0.14 ns and at most 0.42 ns,
+# mostly from long nets that route on met1 and met2 through the channels
+# (r29 estimates); setup is repaired with the mean and 2.5 sigma in hand
 SETUP_MARGIN = 0.4
 HOLD_MARGIN = 0.1
 # on the global routes only new misses are mended, and the rows are fuller
@@ -167,6 +169,11 @@ CLOCK_TRIM_ALLOWANCE = 0.25
 CLOCK_TRIM_EDITS = flow/eco/clock_trim.tcl
 ECO_EDITS = flow/eco/repairs.tcl
 ECO_SHIFT_EDITS = flow/eco/repairs_shift.tcl
+# then area and power taken back on paths with slack, keeping this much setup
+# slack at ss on the flow's extraction, which reads up to 0.05 ns below
+# sign-off's
+RECOVER_EDITS = flow/eco/recover.tcl
+RECOVER_SETUP_MARGIN = 0.10
 ECO_LIMITS_EDITS = flow/eco/limits_shift.tcl
 
 # fill and final files
