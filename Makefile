@@ -35,7 +35,7 @@ export FILL_CELLS PHYSICAL_CELLS EXTRACTION_RULES CLOCK_TRIM_LIMIT CLOCK_TRIM_AL
 
 .PHONY: area_account power_account all synth floorplan taps pdn scan_swap global_place stitch place report picture \
         check_floorplan check_floorplan_bad early times clean FORCE \
-        cts cts_repair shift_repair global_route detail_route clock_trim eco_shift eco eco_limits fill final gds route clocks clocks_cts clocks_bad \
+        cts cts_repair shift_repair global_route detail_route clock_trim eco_shift eco recover eco_limits fill final gds route clocks clocks_cts clocks_bad \
         timing routed_picture signoff_slack
 
 all: report picture check_floorplan
@@ -116,13 +116,14 @@ $(eval $(call layout_stage,shift_repair,$(FLOW)/cts_repair/$(DESIGN).odb,$(REPAI
 $(eval $(call layout_stage,global_route,$(FLOW)/shift_repair/$(DESIGN).odb,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK),$(ALL_CORNERS)))
 $(eval $(call layout_stage,detail_route,$(FLOW)/global_route/$(DESIGN).odb,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK) $(ROUTED_REPAIR_HOOK),$(ALL_CORNERS) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK)))
 # edits of the routed database, each routed and extracted again: the clock
-# pads trimmed on the extracted wires, then the last repairs
+# pads trimmed on the extracted wires, then the last repairs and the recovery
 ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK)
 ECO_ENV = CORNERS="slow fast" ESTIMATE_HOOK=$(ESTIMATE_HOOK) REPAIR_HOOK=$(REPAIR_HOOK) REPAIR_MARGINS=
 $(eval $(call layout_stage,clock_trim,$(FLOW)/detail_route/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(CLOCK_TRIM_LIMIT) $(CLOCK_TRIM_ALLOWANCE),$(ECO_INPUTS) $(CLOCK_TRIM_EDITS),$(ECO_ENV) CLOCK_TRIM_EDITS=$(CLOCK_TRIM_EDITS)))
 $(eval $(call layout_stage,eco,$(FLOW)/eco_shift/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_EDITS)))
 $(eval $(call layout_stage,eco_shift,$(FLOW)/clock_trim/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_SHIFT_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_SHIFT_EDITS)))
-$(eval $(call layout_stage,eco_limits,$(FLOW)/eco/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_LIMITS_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_LIMITS_EDITS)))
+$(eval $(call layout_stage,recover,$(FLOW)/eco/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(RECOVER_SETUP_MARGIN),$(ECO_INPUTS) $(FLOW_SCRIPTS)/eco.tcl $(RECOVER_EDITS),$(ECO_ENV) ECO_EDITS=$(RECOVER_EDITS) RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN)))
+$(eval $(call layout_stage,eco_limits,$(FLOW)/recover/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_LIMITS_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_LIMITS_EDITS)))
 $(eval $(call layout_stage,fill,$(FLOW)/eco_limits/$(DESIGN).odb,$(FILL_CELLS)))
 $(eval $(call layout_stage,final,$(FLOW)/fill/$(DESIGN).odb,$(PHYSICAL_CELLS) $(EXTRACTION_RULES) $(ROUTE_SETTINGS)))
 
@@ -147,7 +148,7 @@ $(FLOW)/final/$(DESIGN).gds: $(FLOW)/final/$(DESIGN).odb $(FLOW_SCRIPTS)/gds.py
 	@tail -1 $(FLOW)/final/gds.log
 
 # cells and area that each stage adds, by role
-AREA_STAGES = floorplan taps scan_swap global_place stitch place cts cts_repair shift_repair global_route detail_route clock_trim eco_shift eco eco_limits
+AREA_STAGES = floorplan taps scan_swap global_place stitch place cts cts_repair shift_repair global_route detail_route clock_trim eco_shift eco recover eco_limits
 area_account: $(foreach s,$(AREA_STAGES),$(FLOW)/area/$(s).txt) scripts/area_account.py
 	@python3 scripts/area_account.py $(foreach s,$(AREA_STAGES),$(s)=$(FLOW)/area/$(s).txt) | tee $(FLOW)/area/account.txt
 

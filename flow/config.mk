@@ -137,8 +137,9 @@ REPAIR_DONT_USE = $(DONT_USE) sky130_fd_sc_hd__probec_*
 # the placement estimates read the slack of the worst paths 0.04 ns over
 # sign-off's on average, with a spread (sigma) of 0.14 ns and at most 0.42 ns,
 # mostly from long nets that route on met1 and met2 through the channels
-# (r29 estimates); setup is repaired with the mean and 2.5 sigma in hand
-SETUP_MARGIN = 0.4
+# (r29 estimates). Setup is repaired with the mean and one sigma in hand, and
+# the repair on the extracted wires after routing takes the rest
+SETUP_MARGIN = 0.2
 HOLD_MARGIN = 0.1
 # on the global routes only new misses are mended, and the rows are fuller
 ROUTE_HOLD_MARGIN = 0.05
@@ -170,8 +171,8 @@ CLOCK_TRIM_EDITS = flow/eco/clock_trim.tcl
 ECO_EDITS = flow/eco/repairs.tcl
 ECO_SHIFT_EDITS = flow/eco/repairs_shift.tcl
 # then area and power taken back on paths with slack, keeping this much setup
-# slack at ss on the flow's extraction, which reads up to 0.05 ns below
-# sign-off's
+# slack at ss on the flow's extraction, which reads the worst paths 0.10 ns
+# under sign-off's on average (r29 estimates)
 RECOVER_EDITS = flow/eco/recover.tcl
 RECOVER_SETUP_MARGIN = 0.10
 ECO_LIMITS_EDITS = flow/eco/limits_shift.tcl

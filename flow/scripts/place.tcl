@@ -67,10 +67,12 @@ global_placement -incremental -timing_driven -routability_driven -density $::env
 unset_case_analysis [get_ports {scan_in[*] scan_en scan_mode}]
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 load_timing func10g
+set port_buffers {}
 foreach bterm [$block getBTerms] {
   set iterms [[$bterm getNet] getITerms]
   if {[llength $iterms] == 1 && [regexp {__buf_} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     set_dont_touch [get_cells [string map {\\ {}} [[[lindex $iterms 0] getInst] getName]]]
+    lappend port_buffers [[lindex $iterms 0] getInst]
   }
 }
 
@@ -89,6 +91,11 @@ optimize_mirroring
 check_placement -verbose
 foreach entry $serializer {
   [lindex $entry 1] setPlacementStatus PLACED
+}
+# port buffers stay beside their pins, since the later repairs move cells
+# and took a scan output's buffer 600 um from its pin
+foreach inst $port_buffers {
+  $inst setPlacementStatus FIRM
 }
 
 estimate_parasitics -placement
