@@ -125,6 +125,17 @@ The serializer's output registers (``ser_word``, ``ser_valid``, ``ser_first``)
 are placed in a block directly above their pins before the rest of the logic,
 and share one tap.
 
+Each memory port has a clock gate of its own in the memory's wrapper
+(``u_port0_gate``, ``u_port1_gate``), which drives only the port's clock pin.
+These 26 gates are taken like the other gates: each stands beside the gate tap
+of its band, south for the averages and mask memories and north for the
+pedestal memories, and the tree builder buffers the one wire to the port where
+it needs to. The port is therefore clocked one gate later than a register of
+its band. The memory samples its inputs at that edge and gives read data after
+the falling edge that follows, so the later edge shortens the half-cycle read
+into the register beside the port by the gate's delay, about 0.3 ns at the slow
+corner, and lengthens the path into the port by as much.
+
 The nets that the clock stage adds are named after their driving cell with
 ``_net`` appended. A net must not share a cell's name, because a parasitic
 reader takes ``NAME:N`` for a pin of the cell and drops the wire.
@@ -244,6 +255,10 @@ The report also lists:
   what the stage adds to the high phase,
 - the pad cells (``clock_pad*``) by master, and for each clock the largest sum
   of pad delay from the port to one register.
+- each memory port: the clock arrival at its gate and at the port, and the
+  setup slack of the gate's enable. These are recorded, not judged, since the
+  memories are not registers of the skew groups and the enable's setup is a
+  timing check of sign-off.
 
 Measured
 --------

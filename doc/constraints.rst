@@ -86,6 +86,14 @@ once, so no pin carries two generated clocks. Cells and nets carry a 5%
 derate, early and late. The memories have a typical view only, and their cells
 carry 10%.
 
+The clock gates need no constraint of their own. Each is a latch-based
+integrated gate whose view times its enable against its clock pin with setup
+and hold arcs, so every enable, including those of the 26 memory port gates,
+is timed as a register input at the gate. A memory gate's enable is a
+``core_clk`` register or the OR of two, launched at one edge and latched
+before the next at the gate. In ``shift`` the test enable is held high by case
+analysis and the enables are not timed.
+
 Port budgets
 ------------
 

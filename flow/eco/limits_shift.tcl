@@ -1,5 +1,3 @@
-# hold in shift once more, after the recovery in the functional modes
-repair_timing -hold -hold_margin 0.02
 # slew and capacitance in shift on the extracted wires of the earlier rounds'
 # buffers, without margin, so that only a real miss is mended and the paths
 # that the functional repairs closed stay as they are

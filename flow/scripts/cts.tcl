@@ -231,6 +231,7 @@ foreach {name cell} $::env(CTS_SWITCH_CELLS) {
 set scan_driver [driver_of [[instance u_clocks.u_core_tmux] findITerm A1]]
 if {[regexp {__(buf|clkbuf)_} [[$scan_driver getMaster] getName]]} {
   $scan_driver setDoNotTouch 0
+  $scan_driver setPlacementStatus PLACED
   $scan_driver swapMaster [$db findMaster $::env(CTS_SCAN_CLOCK_BUFFER)]
   lassign [center [instance u_clocks.u_core_tmux]] x y
   $scan_driver setLocation [dbu [expr {$x - 8}]] [dbu $y]
