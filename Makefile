@@ -33,9 +33,9 @@ export REPAIR_DONT_USE SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN CA
 export CLOCK_MIN_ROUTING_LAYER CLOCK_MAX_ROUTING_LAYER GLOBAL_ROUTE_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN ANTENNA_SIGNOFF_MARGIN DETAIL_ROUTE_ITERATIONS
 export FILL_CELLS PHYSICAL_CELLS EXTRACTION_RULES CLOCK_TRIM_LIMIT CLOCK_TRIM_ALLOWANCE
 
-.PHONY: area_account power_account all synth floorplan taps pdn scan_swap global_place stitch place report picture \
+.PHONY: area_account power_account targets targets_bad all synth floorplan taps pdn scan_swap global_place stitch place report picture \
         check_floorplan check_floorplan_bad early times clean FORCE \
-        cts cts_repair shift_repair global_route detail_route clock_trim eco_shift eco recover eco_limits fill final gds route clocks clocks_cts clocks_bad \
+        cts cts_repair shift_repair global_route detail_route recover clock_trim eco_shift eco eco_limits fill final gds route clocks clocks_cts clocks_bad \
         timing routed_picture signoff_slack
 
 all: report picture check_floorplan
@@ -115,15 +115,17 @@ $(eval $(call layout_stage,cts_repair,$(FLOW)/cts/$(DESIGN).odb,$(REPAIR_SETTING
 $(eval $(call layout_stage,shift_repair,$(FLOW)/cts_repair/$(DESIGN).odb,$(REPAIR_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK),$(ALL_CORNERS)))
 $(eval $(call layout_stage,global_route,$(FLOW)/shift_repair/$(DESIGN).odb,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK),$(ALL_CORNERS)))
 $(eval $(call layout_stage,detail_route,$(FLOW)/global_route/$(DESIGN).odb,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK) $(ROUTED_REPAIR_HOOK),$(ALL_CORNERS) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK)))
-# edits of the routed database, each routed and extracted again: the clock
-# pads trimmed on the extracted wires, then the last repairs and the recovery
+# edits of the routed database, each routed and extracted again: the
+# recovery of area and power on paths with slack, the clock pads trimmed on
+# the extracted wires, then the last repairs, which also mend what the
+# recovery's new routes cost
 ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK)
 ECO_ENV = CORNERS="slow fast" ESTIMATE_HOOK=$(ESTIMATE_HOOK) REPAIR_HOOK=$(REPAIR_HOOK) REPAIR_MARGINS=
-$(eval $(call layout_stage,clock_trim,$(FLOW)/detail_route/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(CLOCK_TRIM_LIMIT) $(CLOCK_TRIM_ALLOWANCE),$(ECO_INPUTS) $(CLOCK_TRIM_EDITS),$(ECO_ENV) CLOCK_TRIM_EDITS=$(CLOCK_TRIM_EDITS)))
-$(eval $(call layout_stage,eco,$(FLOW)/eco_shift/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_EDITS)))
+$(eval $(call layout_stage,recover,$(FLOW)/detail_route/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(RECOVER_SETUP_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN),$(ECO_INPUTS) $(RECOVER_EDITS),$(ECO_ENV) ECO_EDITS=$(RECOVER_EDITS) RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN)))
+$(eval $(call layout_stage,clock_trim,$(FLOW)/recover/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(CLOCK_TRIM_LIMIT) $(CLOCK_TRIM_ALLOWANCE),$(ECO_INPUTS) $(CLOCK_TRIM_EDITS),$(ECO_ENV) CLOCK_TRIM_EDITS=$(CLOCK_TRIM_EDITS)))
 $(eval $(call layout_stage,eco_shift,$(FLOW)/clock_trim/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_SHIFT_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_SHIFT_EDITS)))
-$(eval $(call layout_stage,recover,$(FLOW)/eco/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(RECOVER_SETUP_MARGIN),$(ECO_INPUTS) $(FLOW_SCRIPTS)/eco.tcl $(RECOVER_EDITS),$(ECO_ENV) ECO_EDITS=$(RECOVER_EDITS) RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN)))
-$(eval $(call layout_stage,eco_limits,$(FLOW)/recover/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_LIMITS_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_LIMITS_EDITS)))
+$(eval $(call layout_stage,eco,$(FLOW)/eco_shift/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_EDITS)))
+$(eval $(call layout_stage,eco_limits,$(FLOW)/eco/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES),$(ECO_INPUTS) $(ECO_LIMITS_EDITS),$(ECO_ENV) ECO_EDITS=$(ECO_LIMITS_EDITS)))
 $(eval $(call layout_stage,fill,$(FLOW)/eco_limits/$(DESIGN).odb,$(FILL_CELLS)))
 $(eval $(call layout_stage,final,$(FLOW)/fill/$(DESIGN).odb,$(PHYSICAL_CELLS) $(EXTRACTION_RULES) $(ROUTE_SETTINGS)))
 
@@ -148,7 +150,7 @@ $(FLOW)/final/$(DESIGN).gds: $(FLOW)/final/$(DESIGN).odb $(FLOW_SCRIPTS)/gds.py
 	@tail -1 $(FLOW)/final/gds.log
 
 # cells and area that each stage adds, by role
-AREA_STAGES = floorplan taps scan_swap global_place stitch place cts cts_repair shift_repair global_route detail_route clock_trim eco_shift eco recover eco_limits
+AREA_STAGES = floorplan taps scan_swap global_place stitch place cts cts_repair shift_repair global_route detail_route recover clock_trim eco_shift eco eco_limits
 area_account: $(foreach s,$(AREA_STAGES),$(FLOW)/area/$(s).txt) scripts/area_account.py
 	@python3 scripts/area_account.py $(foreach s,$(AREA_STAGES),$(s)=$(FLOW)/area/$(s).txt) | tee $(FLOW)/area/account.txt
 
@@ -168,6 +170,24 @@ power_account: $(FLOW)/area/roles.tsv scripts/power_account.py
 	python3 scripts/power_account.py --roles $< --instances $(SIGNOFF_RUN)/power/instances.tsv \
 	  --activity $(SIGNOFF_RUN)/activity/activity.tcl --report $(SIGNOFF_RUN)/report.json \
 	  --limits signoff/kingaroy_tpp.limits.toml --liberty $(SRAM_LIBS) --predict | tee $(FLOW)/area/power.txt
+
+# power and area of the last whole sign-off run against the targets of 1.2,
+# set from 1.1's s05: memory power 30% below 171.1 mW and within 5% of the
+# prediction of r30, power outside the memories 10% below 120.0 mW, and
+# standard-cell area 15% below 741,236 um2
+TARGET_MEMORY_MW = 119.8
+MEMORY_PREDICTION_MW = 131.1
+MEMORY_PREDICTION_TOLERANCE = 0.05
+TARGET_OTHER_MW = 108.0
+TARGET_CELL_AREA_UM2 = 630050
+targets:
+	python3 scripts/check_targets.py --report $(SIGNOFF_RUN)/report.json --memory-mw $(TARGET_MEMORY_MW) \
+	  --prediction-mw $(MEMORY_PREDICTION_MW) --prediction-tolerance $(MEMORY_PREDICTION_TOLERANCE) \
+	  --other-mw $(TARGET_OTHER_MW) --cell-area-um2 $(TARGET_CELL_AREA_UM2)
+
+# the target check fails on misses, on a broken report and on a broken pending list
+targets_bad:
+	python3 tests/cases/check_targets/run_cases.py
 
 # clock reports in every mode at both corners: after the tree on placed wires,
 # and on the final layout with extracted wires
@@ -302,7 +322,7 @@ check:
 # checks, each of which runs whatever an earlier one gave; the status is that
 # of the worst
 SIGNOFF_OWN_CHECKS = clocks check_floorplan "checks CHECK_STAGE=final" "-j4 check_layout" \
-  check_switch_timed "views views_compare"
+  check_switch_timed "views views_compare" targets
 signoff: gds
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	for target in $(SIGNOFF_OWN_CHECKS); do \

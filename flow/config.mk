@@ -62,7 +62,10 @@ SCAN_CHAINS = 16
 # conb_1 and and2_0 break npc.2 beside some neighbours (o21ai_0, a32oi_1,
 # the small buffers), so each keeps a site free on either side
 PADDED_MASTERS = sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0
-PLACE_DENSITY = 0.40
+# the core is 18% full, so at a lower target the placer spreads each unit's
+# logic over the bands and its wires need more repeaters: 0.6 against 0.4 cut
+# the cells after the tree by 2.5% and gained 0.4 ns of setup there
+PLACE_DENSITY = 0.60
 MAX_FANOUT = 20
 # 1 keeps the buffers and sizes of the timing repairs on ideal clocks during
 # placement, 0 leaves setup to the repair after the tree
@@ -137,9 +140,8 @@ REPAIR_DONT_USE = $(DONT_USE) sky130_fd_sc_hd__probec_*
 # the placement estimates read the slack of the worst paths 0.04 ns over
 # sign-off's on average, with a spread (sigma) of 0.14 ns and at most 0.42 ns,
 # mostly from long nets that route on met1 and met2 through the channels
-# (r29 estimates). Setup is repaired with the mean and one sigma in hand, and
-# the repair on the extracted wires after routing takes the rest
-SETUP_MARGIN = 0.2
+# (r29 estimates); setup is repaired with the mean and 2.5 sigma in hand
+SETUP_MARGIN = 0.4
 HOLD_MARGIN = 0.1
 # on the global routes only new misses are mended, and the rows are fuller
 ROUTE_HOLD_MARGIN = 0.05
@@ -162,19 +164,19 @@ ANTENNA_MARGIN = 50
 ANTENNA_SIGNOFF_MARGIN = 10
 DETAIL_ROUTE_ITERATIONS = 64
 
-# edits of the routed database: the clock pads trimmed on extracted wires to
-# this latest register arrival at ss in shift, each point landing at most the
-# allowance below it, then the committed repairs in func10g and in shift
+# edits of the routed database: area and power taken back on paths with
+# slack, keeping this much setup slack at ss on the flow's extraction, which
+# reads the worst paths 0.10 ns under sign-off's on average (r29 estimates);
+# then the clock pads trimmed on extracted wires to this latest register
+# arrival at ss in shift, each point landing at most the allowance below it,
+# then the committed repairs in shift and in func10g
+RECOVER_EDITS = flow/eco/recover.tcl
+RECOVER_SETUP_MARGIN = 0.10
 CLOCK_TRIM_LIMIT = 4.30
 CLOCK_TRIM_ALLOWANCE = 0.25
 CLOCK_TRIM_EDITS = flow/eco/clock_trim.tcl
 ECO_EDITS = flow/eco/repairs.tcl
 ECO_SHIFT_EDITS = flow/eco/repairs_shift.tcl
-# then area and power taken back on paths with slack, keeping this much setup
-# slack at ss on the flow's extraction, which reads the worst paths 0.10 ns
-# under sign-off's on average (r29 estimates)
-RECOVER_EDITS = flow/eco/recover.tcl
-RECOVER_SETUP_MARGIN = 0.10
 ECO_LIMITS_EDITS = flow/eco/limits_shift.tcl
 
 # fill and final files

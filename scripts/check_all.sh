@@ -41,6 +41,7 @@ step timed_switch make check_switch_timed
 step timed_switch_bad_inputs make check_switch_timed_bad
 step views make views views_compare
 step views_bad_inputs make views_bad
+step targets_bad_inputs make targets_bad
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
