@@ -23,19 +23,44 @@ proc center {inst} {
 }
 
 proc region_of {inst} {
-  set region [expr {round(([lindex [center $inst] 0] - $::west) / $::pitch)}]
+  return [region_at [lindex [center $inst] 0]]
+}
+
+proc region_at {x} {
+  set region [expr {round(($x - $::west) / $::pitch)}]
   return [expr {max(0, min($::region_count - 1, $region))}]
 }
 
 # the bands between and beside the macro rows, which each get their own taps
 proc band_of {inst} {
-  set y [lindex [center $inst] 1]
+  return [band_at [lindex [center $inst] 1]]
+}
+
+proc band_at {y} {
   if {$y < $::south_top} {
     return south
   } elseif {$y > $::north_bottom} {
     return north
   }
   return middle
+}
+
+# where a load stands: a memory's clock pin lies on its top or bottom edge,
+# which may face another band than the macro's centre, so the point is taken
+# just beyond that edge
+proc load_point {iterm} {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return [center $inst]
+  }
+  set pin [$iterm getBBox]
+  set macro [$inst getBBox]
+  set x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  set y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+  if {$y - [microns [$macro yMin]] < [microns [$macro yMax]] - $y} {
+    return [list $x [expr {[microns [$macro yMin]] - 10.0}]]
+  }
+  return [list $x [expr {[microns [$macro yMax]] + 10.0}]]
 }
 
 proc instance {name} {
@@ -246,8 +271,8 @@ foreach gate $gates {
   set gated [output_net $gate]
   array unset group
   foreach iterm [loads_of $gated] {
-    set inst [$iterm getInst]
-    lappend group([region_of $inst],[band_of $inst]) $iterm
+    lassign [load_point $iterm] load_x load_y
+    lappend group([region_at $load_x],[band_at $load_y]) $iterm
   }
   merge_small group
   set keep ""
@@ -260,7 +285,7 @@ foreach gate $gates {
     set x 0.0
     set y 0.0
     foreach iterm $group($key) {
-      lassign [center [$iterm getInst]] sink_x sink_y
+      lassign [load_point $iterm] sink_x sink_y
       set x [expr {$x + $sink_x / [llength $group($key)]}]
       set y [expr {$y + $sink_y / [llength $group($key)]}]
     }
