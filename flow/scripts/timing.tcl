@@ -30,6 +30,16 @@ foreach clock [all_clocks] {
   set name [get_name $clock]
   puts $file [format "%-10s %12s %12s" $name [worst $name max] [worst $name min]]
 }
+# the averages update loop of each lane, to its write port
+if {$mode ne "shift"} {
+  for {set lane 0} {[llength [get_cells -quiet g_lane\[$lane\].u_lane.u_avg_ram.u_macro]] > 0} {incr lane} {
+    set paths [find_timing_paths -to [get_pins g_lane\[$lane\].u_lane.u_avg_ram.u_macro/din0*] -path_delay max -group_path_count 1]
+    if {[llength $paths] == 0} {
+      error "timing: no update loop path in lane $lane"
+    }
+    puts $file [format "update loop lane %d setup_slack_ns %.3f" $lane [get_property [lindex $paths 0] slack]]
+  }
+}
 close $file
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 >> $out
