@@ -114,12 +114,12 @@ $(eval $(call layout_stage,cts,$(FLOW)/place/$(DESIGN).odb,$(CTS_SETTINGS),$(SDC
 $(eval $(call layout_stage,cts_repair,$(FLOW)/cts/$(DESIGN).odb,$(REPAIR_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK),$(ALL_CORNERS)))
 $(eval $(call layout_stage,shift_repair,$(FLOW)/cts_repair/$(DESIGN).odb,$(REPAIR_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK),$(ALL_CORNERS)))
 $(eval $(call layout_stage,global_route,$(FLOW)/shift_repair/$(DESIGN).odb,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK),$(ALL_CORNERS)))
-$(eval $(call layout_stage,detail_route,$(FLOW)/global_route/$(DESIGN).odb,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS),$(SDC_FILES) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK) $(ROUTED_REPAIR_HOOK),$(ALL_CORNERS) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK)))
+$(eval $(call layout_stage,detail_route,$(FLOW)/global_route/$(DESIGN).odb,$(ROUTE_SETTINGS) $(REPAIR_SETTINGS),$(FLOW_SCRIPTS)/antenna.tcl $(SDC_FILES) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK) $(ROUTED_REPAIR_HOOK),$(ALL_CORNERS) ROUTED_REPAIR_HOOK=$(ROUTED_REPAIR_HOOK)))
 # edits of the routed database, each routed and extracted again: the
 # recovery of area and power on paths with slack, the clock pads trimmed on
 # the extracted wires, then the last repairs, which also mend what the
 # recovery's new routes cost
-ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK)
+ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/antenna.tcl $(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK)
 ECO_ENV = CORNERS="slow fast" ESTIMATE_HOOK=$(ESTIMATE_HOOK) REPAIR_HOOK=$(REPAIR_HOOK) REPAIR_MARGINS=
 $(eval $(call layout_stage,recover,$(FLOW)/detail_route/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(RECOVER_SETUP_MARGIN) $(SLEW_MARGIN) $(CAP_MARGIN),$(ECO_INPUTS) $(RECOVER_EDITS),$(ECO_ENV) ECO_EDITS=$(RECOVER_EDITS) RECOVER_SETUP_MARGIN=$(RECOVER_SETUP_MARGIN)))
 $(eval $(call layout_stage,clock_trim,$(FLOW)/recover/$(DESIGN).odb,$(ROUTE_SETTINGS) $(EXTRACTION_RULES) $(CLOCK_TRIM_LIMIT) $(CLOCK_TRIM_ALLOWANCE),$(ECO_INPUTS) $(CLOCK_TRIM_EDITS),$(ECO_ENV) CLOCK_TRIM_EDITS=$(CLOCK_TRIM_EDITS)))

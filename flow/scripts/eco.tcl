@@ -126,6 +126,8 @@ proc route {} {
   detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 }
 
+source $::env(FLOW_SCRIPTS)/antenna.tcl
+
 proc wire_lengths {} {
   set lengths [dict create]
   foreach net [$::block getNets] {
@@ -242,14 +244,10 @@ puts "eco: [llength $edited] cells edited, [llength $touched] nets to route agai
 global_route -end_incremental
 route
 
+# antennas as the detailed-route stage repairs them, with sign-off's reading
+# of nets with diodes, since new routes can break either
+repair_antenna_ratios place_changed
 set antennas [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
-if {$antennas > 0} {
-  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN) -jumper_only
-  repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
-  place_changed
-  route
-  set antennas [check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt]
-}
 global_connect
 
 # the router's markers, the whole layout's rules, and the wires of the touched nets
