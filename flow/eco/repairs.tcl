@@ -1,8 +1,67 @@
 # last repairs on the extracted wires, since each change is routed and
-# extracted again: setup with the 0.15 ns by which the flow's extraction can
-# read a path faster than sign-off's (r29 estimates), which also mends what
-# the recovery's new routes cost, then hold, then the limits, which the new
+# extracted again: setup with the 0.15 ns by which this extraction can read a
+# path faster than sign-off's (r29 estimates), which also mends what the
+# recovery's new routes cost, then hold, then the limits, which the new
 # buffers of the first two can break
 repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin 0.02
 repair_design -slew_margin 10 -cap_margin 10
+
+# drivers of nets whose slew this extraction reads within a quarter of the
+# limit are sized up one step. Sign-off read a net that the recovery's smaller
+# driver left 0.555 ns slow where this extraction read it under 0.45 ns, and
+# a buffer added on such a net instead cost a path to a memory 0.18 ns.
+set slew_report $::env(STAGE_DIR)/slew_quarter.rpt
+set_max_transition 0.375 [current_design]
+report_check_types -max_slew -violators -corner slow > $slew_report
+set drivers {}
+set handle [open $slew_report]
+foreach line [split [read $handle] \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_property $pin clocks]] > 0} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    lappend drivers [get_full_name [get_cells -of_objects $driver]]
+  }
+}
+close $handle
+set sized 0
+foreach name [lsort -unique $drivers] {
+  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $master -> family drive]} {
+    continue
+  }
+  foreach step {1 2 4 6 8 12 16} {
+    set larger [[ord::get_db] findMaster ${family}_$step]
+    if {$step <= $drive || $larger eq "NULL"} {
+      continue
+    }
+    set barred 0
+    foreach pattern $::env(REPAIR_DONT_USE) {
+      if {[string match $pattern [$larger getName]]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      $inst swapMaster $larger
+      incr sized
+    }
+    break
+  }
+}
+puts "repairs: $sized drivers sized up on nets within a quarter of the slew limit"
+
+# the constraints again, with their own slew limit
+load_timing func10g
