@@ -263,8 +263,8 @@ The report also lists:
 Measured
 --------
 
-Final layout of r29, extracted wires, in ns. Skew is the spread of the
-arrivals.
+Final layout of r32, extracted wires, in ns. Skew is the spread of the
+arrivals. The memory ports' clock pins are among the ``core_clk`` endpoints.
 
 .. list-table::
    :header-rows: 1
@@ -276,42 +276,47 @@ arrivals.
      - ``hclk``
      - capture, hand-over, output skew
    * - ``func10g``, slow
-     - 3.589 to 4.042 (0.453)
-     - 3.698 to 4.061 (0.362)
-     - 3.698 to 3.859 (0.161)
-     - 3.694 to 3.710
-     - 0.339, 0.331, 0.362
+     - 3.595 to 3.977 (0.382)
+     - 3.687 to 3.934 (0.247)
+     - 3.766 to 3.895 (0.128)
+     - 3.800 to 3.837
+     - 0.261, 0.163, 0.168
    * - ``func10g``, fast
-     - 1.359 to 1.582 (0.223)
-     - 1.320 to 1.513 (0.193)
-     - 1.320 to 1.431 (0.111)
-     - 1.439 to 1.447
-     - 0.151, 0.140, 0.180
+     - 1.336 to 1.533 (0.197)
+     - 1.312 to 1.473 (0.161)
+     - 1.320 to 1.404 (0.084)
+     - 1.444 to 1.460
+     - 0.161, 0.111, 0.092
    * - ``func5g``, slow
-     - 3.589 to 4.042 (0.453)
-     - 3.724 to 4.061 (0.337)
-     - 3.791 to 3.952 (0.161)
-     - 3.694 to 3.710
-     - 0.339, 0.331, 0.269
+     - 3.595 to 3.977 (0.382)
+     - 3.687 to 3.948 (0.260)
+     - 3.820 to 3.948 (0.128)
+     - 3.800 to 3.837
+     - 0.261, 0.163, 0.177
    * - ``func5g``, fast
-     - 1.359 to 1.582 (0.223)
-     - 1.355 to 1.513 (0.158)
-     - 1.355 to 1.466 (0.111)
-     - 1.439 to 1.447
-     - 0.151, 0.140, 0.145
+     - 1.336 to 1.533 (0.197)
+     - 1.312 to 1.473 (0.161)
+     - 1.342 to 1.425 (0.084)
+     - 1.444 to 1.460
+     - 0.161, 0.111, 0.113
 
-In ``shift`` the registers are clocked from 3.804 to 4.267 ns (0.463) at the
-slow corner and from 1.433 to 1.663 ns (0.230) at the fast one. Every
+In ``shift`` the registers are clocked from 3.830 to 4.212 ns (0.382) at the
+slow corner and from 1.401 to 1.621 ns (0.220) at the fast one. Every
 insertion and skew limit is met in every mode at both corners, the insertion
-limit with at least 0.23 ns in hand. The latest register in ``shift`` at ss is
-``u_formatter.hand_valid``, behind the west end of the ``bc_clk`` south spine
-and two pads; the stages to it and to the earliest register are in the report
-and in the run records r21 to r29.
+limit with at least 0.28 ns in hand. The latest point in ``shift`` and in the
+functional modes at ss is the clock pin of a memory port
+(``g_lane[2].u_lane.u_avg_ram.u_macro/clk0``), one gate below its gate tap.
+The memory port gates are clocked from 3.12 to 3.36 ns and their ports from
+3.72 to 3.98 ns in ``func10g`` at ss, and each gate's enable meets setup with
+0.80 ns or more. The layout has 175 pad cells (154 in r29), and the largest
+sum of pad delay on one path is 2.25 ns (``hclk``, padded for ``shift``).
 
 The high phase at the register clock pins exceeds half the period by up to
-0.56 ns on ``core_clk`` and 0.63 ns on ``fmt_clk`` at ss, against 0.3 ns, and
-by at most 0.22 ns at ff. Most of it comes from the test multiplexers, which
+0.40 ns on ``core_clk`` and 0.65 ns on ``fmt_clk`` at ss, against 0.3 ns, and
+by at most 0.24 ns at ff. Most of it comes from the test multiplexers, which
 fall 0.28 to 0.30 ns slower than they rise in every size of ``mux2``, and from
-the switch's ``or2_4`` (0.24 ns). It stays listed in the pending list of
-sign-off. The timed rate-switch simulation sees the steady ``fmt_clk`` low
-phase at 10.24 Gb/s from 5.78 to 5.87 ns at ss (6.2375 ns nominal).
+the switch's ``or2_4`` (0.27 ns). The tap and tree stages below the
+``fmt_clk`` spine add 0.10 to 0.13 ns, which moved by 0.02 ns between r29
+(0.63 ns) and r32. It stays listed in the pending list of sign-off. The timed
+rate-switch simulation sees the steady ``fmt_clk`` low phase at 10.24 Gb/s
+from 5.67 to 6.01 ns at ss (6.2375 ns nominal).

@@ -7,7 +7,7 @@ the link serializer on its south edge, and clocks, resets, the AHB-Lite bus
 and the scan ports enter on the west edge. The east edge has no pins. Ports,
 registers and the AHB map are specified in the Kingaroy-TPP interface, and the
 function, resets and rate change in the Kingaroy-TPP specification. Figures
-here come from the layout of run r29 and its views unless a line names
+here come from the layout of run r32 and its views unless a line names
 another run.
 
 Views
@@ -69,7 +69,7 @@ Clock insertion
 ---------------
 
 Insertion is the late clock arrival from each clock pin to its registers on
-extracted wires, derates included (``make clocks``, run r29).
+extracted wires, derates included (``make clocks``, run r32).
 
 .. list-table::
    :header-rows: 1
@@ -80,30 +80,30 @@ extracted wires, derates included (``make clocks``, run r29).
      - ff (ns)
    * - ``bc_clk``
      - ``func10g``, ``func5g``
-     - 3.698 to 4.061
-     - 1.320 to 1.513
-   * - ``core_clk``
+     - 3.687 to 3.948
+     - 1.312 to 1.473
+   * - ``core_clk``, registers and memory ports
      - ``func10g``, ``func5g``
-     - 3.589 to 4.042
-     - 1.359 to 1.582
+     - 3.595 to 3.977
+     - 1.336 to 1.533
    * - ``bc2x_clk``, through the switch to ``fmt_clk``
      - ``func10g``
-     - 3.698 to 3.859
-     - 1.320 to 1.431
+     - 3.766 to 3.895
+     - 1.320 to 1.404
    * - ``bc_clk``, through the switch to ``fmt_clk``
      - ``func5g``
-     - 3.791 to 3.952
-     - 1.355 to 1.466
+     - 3.820 to 3.948
+     - 1.342 to 1.425
    * - ``hclk``
      - ``func10g``, ``func5g``
-     - 3.694 to 3.710
-     - 1.439 to 1.447
+     - 3.800 to 3.837
+     - 1.444 to 1.460
    * - ``scan_clk``
      - ``shift``
-     - 3.804 to 4.267
-     - 1.433 to 1.663
+     - 3.830 to 4.212
+     - 1.401 to 1.621
 
-The limit is 4.5 ns, met at both corners in every mode with at least 0.23 ns
+The limit is 4.5 ns, met at both corners in every mode with at least 0.28 ns
 in hand. The chip balances the neighbours' clocks against these figures. The
 digitizer and serializer registers sit within 0.3 ns of their domain's mean
 arrival, which the port budgets count from.
@@ -124,16 +124,17 @@ and clock uncertainty at zero on both sides. Each compared arc must agree
 within 8 ps, and the check fails on a larger difference, on an arc that has
 a path on one side only, and on a report that is missing or ends without its
 verdict. Of the 34 arcs at each corner 32 are compared, and all 32 agree in
-each of the six models (run r29). Input arcs agree within 0.1 ps, latest
-clock-to-output times within 4.4 ps and earliest ones within 5.1 ps
-(``ser_valid`` at ss).
+each of the six models (run r32). Input arcs agree within 0.1 ps, latest
+clock-to-output times within 4.5 ps (``ahb_readyout``) and earliest ones
+within 2.0 ps. On the layout of r29 the earliest ``ser_valid`` output read
+5.1 ps.
 
 The tolerance follows from the models' own error. Each output's tables take
 the load points of its driving cell, starting at the port's own wire, and the
 model writer leaves some of them out (``ser_valid`` rises with no point
 between 0.0087 and 0.0893 pF). Flat delay bends over such a span, so
-interpolation reads up to 5.8 ps early, which accounts for 4.8 ps of the
-earliest ``ser_valid`` figure above. The late clock-to-output tables also
+interpolation reads up to 5.8 ps early, which accounts for 4.8 ps of that
+``ser_valid`` figure. The late clock-to-output tables also
 stand up to 6.1 ps above flat timing at their own index points, while the
 early ones agree within 0.6 ps. Swept over every index point and the midpoints
 between them, to 0.35 pF and 0.5 ns of clock slew at ss, tt and ff, no output
@@ -149,29 +150,29 @@ the same bound holds for a top that loads the ports differently.
      - Model at ss (ns)
      - Flat at ss (ns)
    * - ``dig_sample[0]``, setup / hold
-     - -1.9474 / 2.6489
-     - -1.9474 / 2.6489
+     - -1.8534 / 2.5340
+     - -1.8534 / 2.5340
    * - ``dig_bcr``, setup / hold
-     - 0.2791 / 2.2344
-     - 0.2791 / 2.2344
+     - 0.4311 / 1.5559
+     - 0.4311 / 1.5559
    * - ``ser_word[0]``, latest / earliest output
-     - 5.8481 / 5.2582
-     - 5.8467 / 5.2584
+     - 5.5792 / 4.9006
+     - 5.5765 / 4.9008
    * - ``ser_valid``, latest / earliest output
-     - 5.6101 / 5.0561
-     - 5.6105 / 5.0612
+     - 5.7721 / 5.1512
+     - 5.7701 / 5.1515
    * - ``ahb_wdata[31]``, setup / hold
-     - -1.9006 / 2.7678
-     - -1.9006 / 2.7678
+     - -1.8601 / 2.7132
+     - -1.8601 / 2.7132
    * - ``ahb_rdata[31]``, latest / earliest output
-     - 5.6280 / 5.0851
-     - 5.6254 / 5.0856
+     - 5.5674 / 5.0200
+     - 5.5639 / 5.0206
    * - ``rst_n``, setup
-     - -1.8792
-     - -1.8792
+     - -0.9395
+     - -0.9395
    * - ``hresetn``, setup
-     - -0.8353
-     - -0.8353
+     - -1.8651
+     - -1.8651
 
 These figures are ``func10g``. Paths into and out of the memories rest on
 their typical-only view with a 10% derate, so the figures that cross a memory
@@ -201,19 +202,19 @@ switch was simulated on the routed netlist with SDF delays at ss and ff
 (``make check_switch_timed``): no ``fmt_clk`` high phase shorter than 6.2375
 ns, no low phase shorter than the steady 10.24 Gb/s low phase at the same
 point, frames realigned within four crossings, and no timing-check violation
-but at synchronizer first stages (run r29). Frames were back at most 0.84
+but at synchronizer first stages (run r32). Frames were back at most 0.64
 crossings after the write. The switch adds no phase shorter than the steady
 ones, but the steady low phase at 10.24 Gb/s is shorter than the nominal
 6.2375 ns, because the test multiplexer and the switch's OR gate fall slower
-than they rise: 5.738 ns at the switch output and 5.782 to 5.870 ns at the
-sampled registers at ss, 6.073 to 6.136 ns at ff. High phases are 6.606 ns or
-more at ss and 6.339 ns or more at ff. The registers' own pulse-width checks pass.
+than they rise: 5.740 ns at the switch output and 5.671 to 6.013 ns at the
+sampled registers at ss, 6.025 to 6.119 ns at ff. High phases are 6.462 ns or
+more at ss and 6.356 ns or more at ff. The registers' own pulse-width checks pass.
 
 Scan
 ----
 
 The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
-91 to 619 flops long (8,895 in all), shifted at 20 MHz on ``scan_clk`` with
+91 to 621 flops long (8,921 in all), shifted at 20 MHz on ``scan_clk`` with
 ``scan_mode`` and ``scan_en`` high. The switch enable flops are the only flops
 outside the chains. Capture is not a timed mode (constraints document, Scan
 capture).
@@ -222,13 +223,51 @@ Power grid
 ----------
 
 The grid has met1 rails, met4 straps of 1.6 um every 56 um and met5 straps of
-1.6 um every 56 um, which are the block's supply pins. On the workload bench
-at tt the block takes 292.6 mW (171.0 mW in the memories, 30.1 mW in the
-clock trees), and the static drop with ideal supplies at the 44 met5 pin
-shapes is 0.108% (1.94 mV) on ``VSS`` and 0.092% on ``VDD`` (run s04). The
-chip's own drop adds to the block's, so the chip budget must leave the block
-at least this share of the 3% limit.
+1.6 um every 56 um, which are the block's supply pins. The static drop with
+ideal supplies at the 44 met5 pin shapes is 0.083% (1.49 mV) at the workload's
+power (run s08). The chip's own drop adds to the block's, so the chip budget
+must leave the block at least this share of the 3% limit.
 
+Power
+-----
+
+Each port of each memory is clocked through its own clock gate, only at the
+edges that select it and at the edge after each access (Kingaroy-TPP
+specification, Memories), so memory power follows the accesses. The figures
+are at tt on the workload bench, whose core runs at the signed-off period; the
+limits add a fixed 8 mW for each 512x32 memory and 4 mW for the 1024x8 to the
+memories' own figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Block (mW)
+     - Memories (mW)
+     - Other (mW)
+     - Source
+   * - ``func10g``
+     - 232.3
+     - 130.8, of which 29.9 in the ports' clocks
+     - 101.5, of which 24.4 in the clock trees
+     - sign-off run s08
+   * - ``func5g``
+     - 231.3
+     - 130.8
+     - 100.5
+     - estimate: s08 less half of the 2.0 mW that the ``fmt_clk`` tree and
+       the output registers take at 10.24 Gb/s
+   * - ``shift``
+     - not measured
+     - every port clocked at each ``scan_clk`` edge: 14 mW at 20 MHz plus
+       the fixed 100 mW
+     - not measured
+     - estimate from the memory views
+
+The bench's workload runs updates for 37% of its length, and the averages
+ports are clocked on 37% of the core edges. A chip that runs updates all the
+time clocks them on every edge, and takes about 21 mW more in the averages
+memories (6 lanes x 2 ports x 2.77 mW x 0.63).
 What was run on the views
 -------------------------
 

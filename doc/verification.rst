@@ -342,3 +342,14 @@ The following is not checked:
   an open row of the other port passes unseen (Kingaroy-TPP design review,
   item M3). The memory clock gates' closing edges were checked once with a
   checker of such writes bound to the models, outside the regression.
+- the testbench's AHB read-data check races its own AHB master: both act on
+  the falling ``hclk`` edge, and when ``hresetn`` falls in the half cycle
+  after a read's data is loaded, the master may end the transfer and clear
+  its data-phase flag before the check compares ``ahb_rdata``, which then
+  reports the change at the rising edge before as outside a data phase. The
+  order of the two processes follows the simulated netlist. On the RTL no
+  seed of ``+test=random_resets`` fails; on the gate-level netlists of
+  releases 1.1 and 1.2, 3 to 5 of 30 seeds fail this way, and in every such
+  failure ``hresetn`` falls 1 to 9 ns after the change. The testbench is
+  locked for release 1.2, so the race stays; the sign-off item that it fails
+  is in the pending list.

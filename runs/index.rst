@@ -310,3 +310,74 @@ standard-cell area.
      - 0 (KLayout: none)
      - 39,886, 741,236 (sign-off)
      - `Release run of 1.1 from a clean checkout <s06_release.rst>`_
+   * - r29 accounts
+     - 5435195
+     - area and power accounts of r29 and s05
+     -
+     -
+     -
+     -
+     -
+     - 39,886, 741,236 (sign-off)
+     - `Area and power accounts of release 1.1 <r29_accounts.rst>`_
+   * - r29 estimates
+     - 887e832
+     - estimates against sign-off's extraction on r29
+     - +0.04 mean, 0.14 sigma of the excess
+     -
+     -
+     -
+     -
+     - 39,886
+     - `Placement and global-route estimates against extraction <r29_estimates.rst>`_
+   * - r30
+     - 6bd437f
+     - RTL checks of the memory port clock gates
+     -
+     -
+     -
+     -
+     -
+     - 39,967
+     - `Memory port clock gates <r30_memory_clocks.rst>`_
+   * - r31
+     - 01eeebd
+     - attempts at less setup repair, judged after the tree and at the
+       global route
+     - see the record
+     -
+     -
+     - 0
+     -
+     - 39,967
+     - `Less setup repair and area recovery <r31_area_recovery.rst>`_
+   * - r32
+     - 9641d8a
+     - final
+     - +0.153 (flow extraction)
+     - 0
+     - +0.032 (shift, ff)
+     - 0
+     - 0
+     - 39,967, 662,797
+     - `Layout of release 1.2 <r32_layout.rst>`_
+   * - s07
+     - 7a8a5b1
+     - whole sign-off run, failed antenna and electrical
+     - +0.104 (ss)
+     - 0
+     - +0.062 (shift, ff)
+     - 0
+     - 0
+     - 39,967, 662,370 (sign-off)
+     - `Whole sign-off run of a first 1.2 layout <s07_signoff.rst>`_
+   * - s08
+     - 9641d8a
+     - whole sign-off run, one netlist simulation failed (listed)
+     - +0.103 (ss)
+     - 0
+     - +0.062 (shift, ff)
+     - 0
+     - 0 (KLayout: none)
+     - 39,967, 662,797 (sign-off)
+     - `Whole sign-off run of the layout of r32 <s08_signoff.rst>`_
