@@ -330,6 +330,16 @@ standard-cell area.
      -
      - 39,886
      - `Placement and global-route estimates against extraction <r29_estimates.rst>`_
+   * - r29 views
+     - 9a486aa
+     - model error of the views on r29; sign-off without HOME
+     -
+     -
+     -
+     -
+     -
+     - 39,886
+     - `Model error of the views, and sign-off without HOME <r29_views_and_home.rst>`_
    * - r30
      - 6bd437f
      - RTL checks of the memory port clock gates
