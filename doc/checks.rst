@@ -421,3 +421,17 @@ missing router report, an open and an unrouted net, a memory off the grid and
 rotated, a disconnected memory supply, a constraint on a missing pin, an
 output left without its delay, a 30 ns uncertainty and a missing SPEF file)
 and passes only when each fails its gate.
+
+Power and area targets
+----------------------
+
+``make targets`` reads ``report.json`` of the last whole sign-off run and
+judges four items against the targets of release 1.2, which the Makefile
+holds with their derivation from release 1.1: memory power (at most
+119.8 mW), memory power against its prediction (within 5% of 131.1 mW, run
+record r30), power outside the memories (at most 108.0 mW) and standard-cell
+area (at most 630,050 um2). A miss fails the check unless
+``signoff/pending`` lists it as ``check_targets.ITEM``, and a listed item
+that is met is reported as no longer needed. A missing or cut report, a
+missing figure, a pending row without a reason and a row that names no item
+fail it; ``make targets_bad`` runs those cases and CI runs that target.
