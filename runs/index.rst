@@ -391,3 +391,13 @@ standard-cell area.
      - 0 (KLayout: none)
      - 39,967, 662,797 (sign-off)
      - `Whole sign-off run of the layout of r32 <s08_signoff.rst>`_
+   * - s09
+     - 83986e0
+     - release run, ``make signoff`` from a clean checkout
+     - +0.103 (ss)
+     - 0
+     - +0.062 (shift, ff)
+     - 0
+     - 0 (KLayout: none)
+     - 39,967, 662,797 (sign-off)
+     - `Release run of 1.2 from a clean checkout <s09_release.rst>`_
