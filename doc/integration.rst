@@ -139,7 +139,8 @@ stand up to 6.1 ps above flat timing at their own index points, while the
 early ones agree within 0.6 ps. Swept over every index point and the midpoints
 between them, to 0.35 pF and 0.5 ns of clock slew at ss, tt and ff, no output
 arc is off by more than 6.1 ps and no input arc by more than 1.1 ps (run r29,
-``flow/scripts/views_model_error.tcl``). The 8 ps tolerance covers this with
+``make views_model_error``). On the views of r32 the same sweep gives at most
+5.1 ps on outputs and 1.2 ps on inputs. The 8 ps tolerance covers this with
 about 2 ps to spare. The model writer has no setting for its index points, so
 the same bound holds for a top that loads the ports differently.
 

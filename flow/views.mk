@@ -32,7 +32,7 @@ VIEWS_HANDOFF = HANDOFF_VIEWS=1
 VIEWS_INPUTS = $(VIEWS_DB) $(FLOW_SCRIPTS)/load.tcl $(SRAM_LIBS) $(SRAM_LEFS)
 
 .PHONY: views views_files views_gds views_netlist views_lef views_liberty views_spef views_sdc views_pins \
-        views_compare views_bad views_times
+        views_compare views_model_error views_bad views_times
 
 views:
 	@$(MAKE) --no-print-directory -j$(VIEWS_JOBS) views_files
@@ -163,6 +163,27 @@ views_compare:
 	  tail -n 1 $$report | grep -q '^views_compare: pass, ' || { echo "error: $$report ends without a passing verdict"; exit 1; }; \
 	done
 	@echo "views_compare: $(words $(VIEWS_COMPARE_REPORTS)) models agree with the flat layout within $(VIEWS_COMPARE_TOLERANCE) ns"
+
+# the models' own error: each compared port timed flat and read from its
+# model at every index point of its tables and halfway between them
+VIEWS_ERROR_REPORTS = $(foreach c,$(VIEWS_COMPARE_CASES),$(VIEWS)/error/$(c).rpt)
+
+define views_error_rule
+$(VIEWS)/error/$(1)_$(2).rpt: $(VIEWS)/compare/$(1)_$(2).rpt $(FLOW_SCRIPTS)/views_model_error.tcl
+	@mkdir -p $$(@D)
+	$$(call views_session,$(VIEWS_HANDOFF) VIEWS_ERROR_SIDE=flat VIEWS_MODE=$(1) CORNER=$(2) \
+	  VIEWS_SPEF=$(VIEWS_SOURCE)/$(DESIGN)_$(2).spef VIEWS_LIBERTY=$(VIEWS)/lib/$(DESIGN)_$(1)_$(2).lib VIEWS_ERROR=$$@.new \
+	  VIEWS_COMPARE_WORK=$(VIEWS_CHECKS)/compare/$(1)_$(2) STAGE_INPUT=$(VIEWS_DB),$(FLOW_SCRIPTS)/views_model_error.tcl,error_flat_$(1)_$(2))
+	$$(call views_session,VIEWS_ERROR_SIDE=model VIEWS_MODE=$(1) VIEWS_LIBERTY=$(VIEWS)/lib/$(DESIGN)_$(1)_$(2).lib \
+	  VIEWS_ERROR=$$@.new VIEWS_COMPARE_WORK=$(VIEWS_CHECKS)/compare/$(1)_$(2),$(FLOW_SCRIPTS)/views_model_error.tcl,error_model_$(1)_$(2))
+	@mv $$@.new $$@
+	@tail -n 2 $$@
+endef
+
+$(foreach m,$(VIEWS_COMPARE_MODES),$(foreach c,$(VIEWS_CORNERS),$(eval $(call views_error_rule,$(m),$(c)))))
+
+views_model_error:
+	@$(MAKE) --no-print-directory -j$(VIEWS_JOBS) $(VIEWS_ERROR_REPORTS)
 
 # pin order of each edge, read from the DEF
 $(VIEWS_PINS) &: $(VIEWS_SOURCE)/$(DESIGN).def scripts/pin_order.py

@@ -4,7 +4,7 @@ r29: model error of the views, and sign-off without HOME
 Views comparison tolerance
 --------------------------
 
-On the layout of r29 the views comparison read 5.1 ps on the earliest
+(``make views_model_error`` runs the sweep below.) On the layout of r29 the views comparison read 5.1 ps on the earliest
 ``ser_valid`` output at ss, above the 5 ps of release 1.0, and the tolerance
 was raised to 10 ps on that figure. ``flow/scripts/views_model_error.tcl``
 now measures the models' own error: it times every port of the comparison
