@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+from pending_list import PendingError, read_pending
+
 CLOCK_PORTS = {"bc_clk", "core_clk", "bc2x_clk", "hclk", "scan_clk"}
 RESET_PORTS = {"rst_n", "hresetn"}
 BUFFER_CELL = re.compile(r"__(clk)?buf_|__bufbuf_|__clkdlybuf|__dlygate|__dlymetal")
@@ -265,29 +267,6 @@ def key_of(item):
     return item.replace(" ", "_")
 
 
-def read_pending(path):
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except (OSError, UnicodeDecodeError) as error:
-        raise CheckError(f"pending list {path} unreadable: {error}") from error
-    pending = {}
-    for number, line in enumerate(lines, 1):
-        if not line.strip():
-            continue
-        fields = line.split(None, 1)
-        if len(fields) < 2:
-            raise CheckError(f"{path} line {number} has no reason: {line}")
-        key, reason = fields
-        if not key.startswith("check_floorplan."):
-            continue
-        item = key[len("check_floorplan."):]
-        if item not in {key_of(name) for name in ITEMS}:
-            raise CheckError(f"{path} line {number} names no item of the floorplan check: {key}")
-        pending[item] = reason.strip()
-    return pending
-
-
 class Report:
     def __init__(self, pending):
         self.pending = pending
@@ -372,7 +351,12 @@ def classify_macros(design, cells):
 
 
 def check(arguments):
-    report = Report(read_pending(arguments.pending))
+    try:
+        pending = read_pending(arguments.pending, "check_floorplan", {key_of(name) for name in ITEMS},
+                               "item of the floorplan check")
+    except PendingError as error:
+        raise CheckError(str(error)) from error
+    report = Report(pending)
     settings = read_make_settings(arguments.config)
     design_name = arguments.design
     flow = arguments.flow

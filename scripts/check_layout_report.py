@@ -3,6 +3,8 @@ import argparse
 import sys
 from pathlib import Path
 
+from pending_list import PendingError, read_pending
+
 GATES = {
     "drc": ["router_drc"],
     "layout": ["macros", "supply", "open_nets"],
@@ -72,24 +74,6 @@ def read_part(kind, path, gates):
     return None
 
 
-def read_pending(path):
-    pending = {}
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        if not line.strip():
-            continue
-        fields = line.split(None, 1)
-        if len(fields) < 2:
-            raise ValueError(f"{path} line {number} has no reason: {line}")
-        key, reason = fields
-        if not key.startswith("check_layout."):
-            continue
-        name = key[len("check_layout."):]
-        if name not in ORDER:
-            raise ValueError(f"{path} line {number} names no gate of the layout check: {key}")
-        pending[name] = reason.strip()
-    return pending
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", required=True)
@@ -99,8 +83,8 @@ def main():
     args = parser.parse_args()
 
     try:
-        pending = read_pending(args.pending)
-    except (OSError, ValueError) as error:
+        pending = read_pending(args.pending, "check_layout", ORDER, "gate of the layout check")
+    except PendingError as error:
         print(f"error: pending list: {error}")
         return 2
 

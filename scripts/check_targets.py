@@ -4,35 +4,14 @@ import json
 import os
 import sys
 
+from pending_list import PendingError, read_pending
+
 PENDING = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
 ITEMS = ("memory_power", "memory_prediction", "other_power", "cell_area")
 
 
 class CheckError(Exception):
     pass
-
-
-def read_pending(path):
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except (OSError, UnicodeDecodeError) as error:
-        raise CheckError(f"pending list {path} unreadable: {error}") from error
-    pending = {}
-    for number, line in enumerate(lines, 1):
-        if not line.strip():
-            continue
-        fields = line.split(None, 1)
-        if len(fields) < 2:
-            raise CheckError(f"{path} line {number} has no reason: {line}")
-        key, reason = fields
-        if not key.startswith("check_targets."):
-            continue
-        item = key[len("check_targets."):]
-        if item not in ITEMS:
-            raise CheckError(f"{path} line {number} names no item of the target check: {key}")
-        pending[item] = reason.strip()
-    return pending
 
 
 def read_figures(path):
@@ -66,9 +45,9 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        pending = read_pending(arguments.pending)
+        pending = read_pending(arguments.pending, "check_targets", ITEMS, "item of the target check")
         figures = read_figures(arguments.report)
-    except CheckError as error:
+    except (CheckError, PendingError) as error:
         print(f"error: {error}")
         return 1
 
