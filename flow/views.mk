@@ -138,7 +138,7 @@ endef
 VIEWS_COMPARE_TOLERANCE = 0.008
 
 define views_compare_rule
-$(VIEWS)/compare/$(1)_$(2).rpt: $(VIEWS)/lib/$(DESIGN)_$(1)_$(2).lib $(VIEWS_INPUTS) $(FLOW_SCRIPTS)/views_compare.tcl $(SDC_FILES) flow/views.mk
+$(VIEWS)/compare/$(1)_$(2).rpt: $(VIEWS)/lib/$(DESIGN)_$(1)_$(2).lib $(VIEWS_INPUTS) $(FLOW_SCRIPTS)/views_compare.tcl $(FLOW_SCRIPTS)/views_ports.tcl $(SDC_FILES) flow/views.mk
 	@mkdir -p $$(@D) $(VIEWS_CHECKS)/compare
 	$$(call views_session,$(VIEWS_HANDOFF) VIEWS_COMPARE_SIDE=flat VIEWS_MODE=$(1) CORNER=$(2) \
 	  VIEWS_SPEF=$(VIEWS_SOURCE)/$(DESIGN)_$(2).spef VIEWS_COMPARE=$$@.new VIEWS_COMPARE_WORK=$(VIEWS_CHECKS)/compare/$(1)_$(2) \
@@ -169,7 +169,7 @@ views_compare:
 VIEWS_ERROR_REPORTS = $(foreach c,$(VIEWS_COMPARE_CASES),$(VIEWS)/error/$(c).rpt)
 
 define views_error_rule
-$(VIEWS)/error/$(1)_$(2).rpt: $(VIEWS)/compare/$(1)_$(2).rpt $(FLOW_SCRIPTS)/views_model_error.tcl
+$(VIEWS)/error/$(1)_$(2).rpt: $(VIEWS)/compare/$(1)_$(2).rpt $(FLOW_SCRIPTS)/views_model_error.tcl $(FLOW_SCRIPTS)/views_ports.tcl
 	@mkdir -p $$(@D)
 	$$(call views_session,$(VIEWS_HANDOFF) VIEWS_ERROR_SIDE=flat VIEWS_MODE=$(1) CORNER=$(2) \
 	  VIEWS_SPEF=$(VIEWS_SOURCE)/$(DESIGN)_$(2).spef VIEWS_LIBERTY=$(VIEWS)/lib/$(DESIGN)_$(1)_$(2).lib VIEWS_ERROR=$$@.new \

@@ -7,27 +7,8 @@ set masters {}
 
 # the comparison's ports, its load on the outputs and its slew of zero at
 # every input; each port is swept along the axes of its own model tables
-set cases {
-  dig_sample[0]    input  bc_clk
-  dig_sample[143]  input  bc_clk
-  dig_sample[287]  input  bc_clk
-  dig_bcr          input  bc_clk
-  ser_word[0]      output fmt_clk
-  ser_word[55]     output fmt_clk
-  ser_word[111]    output fmt_clk
-  ser_valid        output fmt_clk
-  ser_first        output fmt_clk
-  ahb_addr[0]      input  hclk
-  ahb_wdata[31]    input  hclk
-  ahb_sel          input  hclk
-  ahb_rdata[0]     output hclk
-  ahb_rdata[31]    output hclk
-  ahb_readyout     output hclk
-  rst_n            input  core_clk
-  hresetn          input  hclk
-}
+source $::env(FLOW_SCRIPTS)/views_ports.tcl
 set compare_load 0.020
-set bounded_resets {rst_n hresetn}
 
 # sweeps reach the model's own limits, 0.35 pF and 0.5 ns
 set largest_load 0.35
