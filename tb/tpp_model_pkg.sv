@@ -590,8 +590,30 @@ package tpp_model_pkg;
     function void rst_release(longint t);
       epoch e = epochs[epochs.size()-1];
       e.release_ps = t;
-      e.c_lo = int'(t / BC_PS) + 1;
-      e.c_hi = e.c_lo + LOCK_SPAN - 1;
+      e.c_lo = first_copy(int'(t / BC_PS) + ((t % BC_PS == 0) ? 0 : 1));
+      e.c_hi = first_copy(int'(t / BC_PS) + 1);
+    endfunction
+
+    // The first crossing copied into the core after a release of rst_n
+    // whose bc_clk synchronizer takes it at the bc_clk edge nb (Kingaroy-TPP
+    // specification, Resets and Slot frame). The synchronizer's output rises
+    // at edge nb + 1, so the domain's registers leave reset at edge nb + 2,
+    // where the toggle first rises. The core samples it at its next edge; at
+    // an edge that coincides with a bc_clk edge it still samples the old
+    // value. The core's own synchronizer has released the sequencer two core
+    // edges after the release, before any change can be sampled. If the toggle
+    // rises at the edge of slot 0 of a frame, the sampled value changes at the
+    // edges of slots 1 and 3 and the lock is at slot 3; if it rises at the
+    // bc_clk edge in the middle of the frame before, the first run is three
+    // samples long and the lock is again at slot 3 of that frame. Either way
+    // the lock is at slot 3 of the first frame that starts at or after the
+    // rise, and the first copy is crossing A of the next frame, at its edge
+    // of slot 1. A release on a bc_clk edge may be taken at that edge or the
+    // next, so rst_release takes both.
+    function int first_copy(int nb);
+      int rise = nb + 2;
+      int frame = rise + (rise % 2);
+      return frame + 2;
     endfunction
 
     function epoch current();
@@ -616,8 +638,8 @@ package tpp_model_pkg;
       end
       if (v > b) begin
         if (v - 5 < e.c_lo || v - 5 > e.c_hi)
-          fail($sformatf("first valid crossing %0d: lock at crossing %0d outside %0d..%0d",
-                         v, v - 5, e.c_lo, e.c_hi));
+          fail($sformatf("first valid crossing %0d: first copy at crossing %0d, where the release at %0d ps gives %0d..%0d",
+                         v, v - 5, e.release_ps, e.c_lo, e.c_hi));
         e.cand_lo    = v - 5;
         e.cand_hi    = v - 5;
         e.lock_first = v - 5;
@@ -936,8 +958,10 @@ package tpp_model_pkg;
       end else if (op.t_end < processed_ps && r[1]) begin
         fail("STATUS.running high before the first valid crossing");
       end
-      if (op.t_end < longint'(e.c_lo) * BC_PS && r[0])
-        fail("STATUS.locked high before the release");
+      // the lock register sets at the edge of slot 4 of the frame before
+      // the first copy, 9.98 ns before that copy's capture edge
+      if (op.t_end < longint'(e.c_lo - 1) * BC_PS && r[0])
+        fail("STATUS.locked high before the slot lock");
     endfunction
 
     function void check_read(ahb_op op);
@@ -1358,7 +1382,7 @@ package tpp_model_pkg;
         end else if (e.pstarted[k]) begin
           e.pstate[k] = position_step(e.pstate[k], may_empty, may_filled);
         end
-        consistent = e.pstarted[k] && (e.cand_lo < 0 || (c >= e.cand_lo && c <= e.cand_hi));
+        consistent = e.pstarted[k] && c <= e.c_hi && (e.cand_lo < 0 || (c >= e.cand_lo && c <= e.cand_hi));
         if (consistent) pset |= positions_of(e.pstate[k]);
       end
 
@@ -1405,5 +1429,50 @@ package tpp_model_pkg;
     endfunction
 
   endclass
+
+  // The memory models report here, since they sit inside the design. Their
+  // checks count from the point the bench sets (once both resets have acted).
+  int memory_errors = 0;
+  bit memory_check_on = 0;
+  int open_row_reads = 0;
+
+  function automatic void memory_fail(string msg);
+    memory_errors++;
+    if (memory_errors <= 40) $display("BENCH FAIL %0t: %s", $realtime, msg);
+  endfunction
+
+  // One random stream for each memory model, so that what the models draw
+  // never moves the bench's own stream: splitmix64, seeded from the test's
+  // +seed and the instance. The instance key starts at the lane or train
+  // name, which the RTL and the netlists share; escapes and spaces are
+  // dropped.
+  function automatic longint unsigned stream_mix(longint unsigned z);
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  function automatic string instance_key(string path);
+    string key = "";
+    int from = 0;
+    for (int i = 0; i + 7 <= path.len(); i++) begin
+      if (path.substr(i, i + 6) == "g_lane[" || path.substr(i, i + 6) == "u_train") begin
+        from = i;
+        break;
+      end
+    end
+    for (int i = from; i < path.len(); i++)
+      if (path[i] != "\\" && path[i] != " ") key = {key, string'(path[i])};
+    return key;
+  endfunction
+
+  function automatic longint unsigned stream_seed(string path);
+    int seed = 1;
+    string key = instance_key(path);
+    longint unsigned h = 64'hCBF2_9CE4_8422_2325;
+    void'($value$plusargs("seed=%d", seed));
+    for (int i = 0; i < key.len(); i++) h = (h ^ longint'(key[i])) * 64'h0000_0100_0000_01B3;
+    return stream_mix(h ^ (longint'(seed) * 64'h9E37_79B9_7F4A_7C15));
+  endfunction
 
 endpackage

@@ -164,6 +164,24 @@ module tpp_tb;
     return bcr_enable;
   endfunction
 
+  // A digest of the stimulus: every crossing driven, every AHB transfer
+  // started and every reset edge, with its time. Runs of one seed give the
+  // same digest on the RTL and on each netlist when the stimulus is the same.
+  longint unsigned stimulus_digest = 64'hCBF2_9CE4_8422_2325;
+  int digest_crossings = 0;
+  int digest_transfers = 0;
+  int digest_resets = 0;
+
+  function automatic void digest_add(longint unsigned w);
+    stimulus_digest = (stimulus_digest ^ w) * 64'h0000_0100_0000_01B3;
+  endfunction
+
+  always @(rst_n or hresetn) begin
+    digest_add(64'(now_ps()));
+    digest_add({62'd0, rst_n, hresetn});
+    digest_resets++;
+  end
+
   function automatic void drive_crossing(int n);
     bit [11:0] smp [TOWERS];
     bit b = 0;
@@ -197,6 +215,10 @@ module tpp_tb;
     end
     for (int t = 0; t < TOWERS; t++) dig_sample[12*t +: 12] = smp[t];
     dig_bcr = b;
+    digest_add(64'(n));
+    for (int t = 0; t < TOWERS; t++) digest_add({52'd0, smp[t]});
+    digest_add({63'd0, b});
+    digest_crossings++;
     if (b) bcr_caps.push_back(longint'(n) * BC_PS);
     if (bcr_caps.size() > 64) void'(bcr_caps.pop_front());
     m.record(n, smp, b);
@@ -443,30 +465,101 @@ module tpp_tb;
 
   // outputs in every hclk cycle; the scan-mode phase checks its own
   bit        scan_phase = 0;
-  bit        read_window = 0;
-  longint    read_from_ps = 0;
-  bit        rdata_seen = 0;
-  bit [31:0] rdata_last;
   int        hreset_edges = 0;
 
   always @(posedge hclk) hreset_edges = hresetn ? 0 : hreset_edges + 1;
 
   always @(negedge hclk) begin
-    automatic longint edge_ps = now_ps() - HCLK_PS / 2;
-    automatic bit cut;
     if (!scan_phase) begin
       if ((ahb_check && hresetn && !in_data) || (!hresetn && hreset_edges >= 2)) begin
         if (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0)
           m.fail($sformatf("AHB %s: readyout %b resp %b", hresetn ? "idle" : "in hresetn",
                            ahb_readyout, ahb_resp));
       end
-      // read data moves only in the data phase of a read that reaches the core
-      cut = m.hreset_assert_ps > read_from_ps && m.hreset_assert_ps <= edge_ps;
-      if (rdata_seen && ahb_rdata != rdata_last && !(read_window && in_data && edge_ps > read_from_ps && !cut))
-        m.fail($sformatf("ahb_rdata changed from 0x%08h to 0x%08h at %0d ps, outside the data phase of a read that reached the core",
-                         rdata_last, ahb_rdata, edge_ps));
+    end
+  end
+
+  // Read data moves only in the data phase of a read that reaches the core,
+  // and holds from the moment hresetn falls (Kingaroy-TPP interface, AHB
+  // transfers). Every change of ahb_rdata is recorded with its time and
+  // judged once the transfer around it has ended, against the data-phase
+  // windows that the master records with their times: a change at time t is
+  // legal only inside (start, end) of an eligible read, and not after an
+  // hresetn fall inside that window (a fall at the instant of an hclk edge
+  // leaves the order to the hardware, so a change at that edge may stand).
+  // No flag that the master sets or clears at an edge is read at that edge,
+  // so the verdict does not depend on the order in which processes run.
+  typedef struct {
+    longint t_start;
+    longint t_end;
+    bit     local_error;
+  } rdata_window_t;
+
+  typedef struct {
+    longint    t;
+    bit [31:0] from;
+    bit [31:0] to;
+  } rdata_change_t;
+
+  rdata_window_t rdata_windows [$];
+  rdata_change_t rdata_changes [$];
+  longint        hreset_falls [$];
+  bit            rdata_seen = 0;
+  logic [31:0]   rdata_last;
+  int            rdata_changes_judged = 0;
+
+  always @(negedge hresetn) hreset_falls.push_back(now_ps());
+
+  always @(ahb_rdata) begin
+    if (rdata_seen && !scan_phase && ahb_rdata !== rdata_last) begin
+      rdata_changes.push_back('{now_ps(), rdata_last, ahb_rdata});
       rdata_last = ahb_rdata;
+    end
+  end
+
+  function automatic bit at_hclk_edge(longint t);
+    return (t - longint'(hclk_phase_ns * 1000.0)) % HCLK_PS == 0;
+  endfunction
+
+  // a change can be judged once no window that opened before it is open
+  function automatic bit rdata_change_settled(longint t);
+    foreach (rdata_windows[i])
+      if (rdata_windows[i].t_start < t && rdata_windows[i].t_end == FAR) return 0;
+    return 1;
+  endfunction
+
+  function automatic void judge_rdata_change(rdata_change_t c);
+    rdata_changes_judged++;
+    foreach (rdata_windows[i]) begin
+      if (rdata_windows[i].t_start < c.t && c.t < rdata_windows[i].t_end && !rdata_windows[i].local_error) begin
+        longint cut = FAR;
+        foreach (hreset_falls[j])
+          if (hreset_falls[j] >= rdata_windows[i].t_start && hreset_falls[j] < cut) cut = hreset_falls[j];
+        // a fall at the instant of an hclk edge leaves open whether the
+        // slave loaded its read data at that edge
+        if (c.t < cut || (c.t == cut && at_hclk_edge(c.t))) return;
+        m.fail($sformatf("ahb_rdata changed from 0x%08h to 0x%08h at %0d ps, after hresetn fell at %0d ps in the data phase of the read started at %0d ps, so it must hold 0x%08h",
+                         c.from, c.to, c.t, cut, rdata_windows[i].t_start, c.from));
+        return;
+      end
+    end
+    m.fail($sformatf("ahb_rdata changed from 0x%08h to 0x%08h at %0d ps, outside the data phase of a read that reached the core",
+                     c.from, c.to, c.t));
+  endfunction
+
+  function automatic void judge_rdata(bit all);
+    while (rdata_changes.size() > 0 && (all || rdata_change_settled(rdata_changes[0].t)))
+      judge_rdata_change(rdata_changes.pop_front());
+    while (rdata_windows.size() > 8 && rdata_windows[0].t_end != FAR &&
+           (rdata_changes.size() == 0 || rdata_windows[0].t_end < rdata_changes[0].t))
+      void'(rdata_windows.pop_front());
+  endfunction
+
+  always @(negedge hclk) begin
+    if (!scan_phase) begin
+      if (!rdata_seen) rdata_last = ahb_rdata;
       rdata_seen = 1;
+      judge_rdata(0);
     end
   end
 
@@ -478,6 +571,7 @@ module tpp_tb;
     bit [31:0] rd;
     int waits;
     bit rate_write;
+    bit read_window;
     op.addr  = addr;
     op.write = write;
     op.size  = size;
@@ -514,10 +608,14 @@ module tpp_tb;
     xfer_started = 1;
     in_data = 1;
     transfers++;
+    digest_add(64'(op.t_start));
+    digest_add({12'd0, addr, write, size, wdata});
+    digest_transfers++;
     m.ahb_begin(op);
+    // the data phase of a read that can cross into the core
     read_window = !write && !op.ignored && size == 3'd2 && addr[1:0] == 2'b00 &&
-                m.core_reset_state(op.t_start, op.t_start) != 1;
-    read_from_ps = op.t_start;
+                  m.core_reset_state(op.t_start, op.t_start) != 1;
+    if (read_window) rdata_windows.push_back('{op.t_start, FAR, 1'b0});
     rate_write = write && addr == 16'h0004 && size == 3'd2 && wdata[0] != bench_rate && !op.ignored;
     if (rate_write) begin
       if (running_seen) begin
@@ -552,7 +650,7 @@ module tpp_tb;
       if (!err_first && rdy && rsp) m.fail("AHB ERROR response without its first cycle");
       if (rsp && !rdy) err_first = 1;
       // an ERROR without wait states is the slave's own
-      if (rsp && !rdy && waits == 0) read_window = 0;
+      if (rsp && !rdy && waits == 0 && read_window) rdata_windows[rdata_windows.size()-1].local_error = 1;
       @(posedge hclk);
       if (!hresetn && !drive_in_hreset) break;
       if (rdy) break;
@@ -563,8 +661,8 @@ module tpp_tb;
       end
     end
     in_data = 0;
-    read_window = 0;
     op.t_end = now_ps();
+    if (read_window) rdata_windows[rdata_windows.size()-1].t_end = op.t_end;
     if (waits > ahb_waits_max) ahb_waits_max = waits;
     op.waits = waits;
     chain_armed = 0;
@@ -604,6 +702,9 @@ module tpp_tb;
     ahb_trans = trans;
     ahb_addr  = 16'($urandom);
     ahb_write = 1'($urandom);
+    digest_add(64'(now_ps()));
+    digest_add({44'd0, sel, trans, ahb_addr, ahb_write});
+    digest_transfers++;
     @(posedge hclk);
     #1;
     ahb_sel   = 0;
@@ -1099,6 +1200,16 @@ module tpp_tb;
       set_control(0, 0, 2'(round % 4), 4'(round + 1));
       read_averages(round % 4, 63, 63);
     end
+    // averages of 8,192 and more in every lane, so that bit 13 of each
+    // tower's average (bits 13 and 29 of the word) is set in the words that
+    // the update forwards at distance 2; read back after the updates
+    for (int t = 0; t < TOWERS; t++) base_level[t] = 2100 + 13 * t;
+    load_pedestals(3, 63, 63);
+    load_averages(3, 63, 63);
+    set_control(0, 1, 2'd3, 4'd1);
+    wait_crossings(60 + int'($urandom_range(40)));
+    set_control(0, 0, 2'd3, 4'd1);
+    read_averages(3, 63, 63);
   endtask
 
   // alternate bunches filled: the position is 0 or 1 whatever the lock, so
@@ -1334,6 +1445,8 @@ module tpp_tb;
     m.rst_assert(0);
     #(150.0);
     mon_on = 1;
+    // both resets have acted on every domain by now
+    tpp_model_pkg::memory_check_on = 1;
     #(50.0);
     grid_on = 1;
     hresetn = 1;
@@ -1363,6 +1476,7 @@ module tpp_tb;
       else $display("FIGURE latency_crossings %0d", latency_seen[0]);
     end
     if (m.pending_reads.size() > 0) m.fail("reads left unchecked");
+    judge_rdata(1);
     if (m.frames_checked < min_frames)
       m.fail($sformatf("only %0d frames checked", m.frames_checked));
     if (test_name == "ahb_resets") test_scan_resets();
@@ -1370,8 +1484,12 @@ module tpp_tb;
              m.frames_checked, m.frames_busy, m.largest_sum, m.clipped_towers, m.frames_skipped);
     $display("summary: %0d reads checked (%0d of unknown words), %0d transfers, longest wait %0d hclk, %0d markers, %0d rate changes",
              m.reads_checked, m.reads_open, transfers, ahb_waits_max, markers_seen, switches_done);
-    if (m.errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d errors", m.errors);
+    $display("summary: %0d changes of ahb_rdata judged, %0d memory reads in a row that the other port held open after a read",
+             rdata_changes_judged, open_row_reads);
+    $display("summary: stimulus digest %016h over %0d crossings, %0d transfers and %0d reset edges",
+             stimulus_digest, digest_crossings, digest_transfers, digest_resets);
+    if (m.errors + memory_errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", m.errors + memory_errors);
     $finish;
   end
 
