@@ -112,3 +112,9 @@ check_switch_bad: $(CHECK_NETLIST)
 	    $(SWITCH_BAD)/edge.v tests/checks/switch_tb.sv; then \
 	  echo "error: the switch check passed a switch enable clocked on the rising edge"; exit 1; fi
 	@grep -q 'fmt_clk pulse shorter than' $(SWITCH_BAD)/edge/sim.log
+
+# the testbench fails each broken design of tests/cases/bench/cases.py with
+# its expected message, and passes the same tests on the unchanged RTL
+.PHONY: bench_bad
+bench_bad:
+	python3 tools/bench_cases.py $(CHECKS)/bench_bad --threads $(CHECK_THREADS)
