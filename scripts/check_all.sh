@@ -42,6 +42,7 @@ step timed_switch_bad_inputs make check_switch_timed_bad
 step views make views views_compare
 step views_bad_inputs make views_bad
 step targets_bad_inputs make targets_bad
+step bench_bad_inputs make bench_bad
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
