@@ -33,6 +33,10 @@ Running the checks
      - the four checks
    * - ``checks_bad``
      - the four checks on broken inputs, each of which must fail
+   * - ``bench_bad``
+     - the testbench on copies of the RTL with one fault each, each of which
+       must fail with the message of its check, and on the unchanged RTL
+       (Kingaroy-TPP verification, Bad inputs of the testbench)
 
 .. list-table::
    :header-rows: 1

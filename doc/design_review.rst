@@ -207,9 +207,14 @@ reset, lock and scan through the changed wrappers.
      - The macro models of the testbench have no open row, so the bench
        passes with M2 present.
      - serious (coverage)
-     - None in the bench, which is locked for this release. The checker of
-       M2 was run once and is not part of the regression.
-     - listed under Verification
+     - None in release 1.2, whose bench was locked; the checker of M2 was run
+       once, outside the regression. Release 1.2.1 puts the check into the
+       memory models that every run uses: a write into a row that the other
+       port holds open, or a read of a row that the other port is still
+       writing, fails the run.
+     - memory rows check in every run (Kingaroy-TPP verification); seen
+       failing with the closing edge of port 0 taken out (M1) and with that
+       of port 1 (M2)
    * - M4
      - Pedestals port 1 reads every pair from the slot lock on, while the
        first four crossings after the lock are never output and only the

@@ -177,8 +177,10 @@ An ERROR response takes the two cycles of AHB-Lite: ``ahb_resp`` high with
 An ERROR transfer changes nothing. Read data of an ERROR transfer is not
 specified. ``ahb_rdata`` changes only during the data phase of a read that
 has crossed into the core, and holds through writes, idle cycles, local ERROR
-responses and resets of either domain. ``IDLE`` and ``BUSY`` transfers get a
-zero-wait OKAY.
+responses and resets of either domain. If ``hresetn`` falls during the data
+phase of a read, ``ahb_rdata`` keeps from that moment the value it shows
+then: the word loaded at an earlier edge of the data phase, or the value
+before it. ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY.
 
 Address map
 ~~~~~~~~~~~

@@ -3,7 +3,7 @@ Kingaroy-TPP verification
 
 The block is verified by one self-checking testbench, ``tpp_tb``, built with
 Verilator from the RTL, the kit cell models and behavioural models of the two
-SRAM macros. The testbench compares the design against a reference model
+SRAM macros (``tb/tpp_sram_models.sv``). The testbench compares the design against a reference model
 written from the specification (Kingaroy-TPP specification and Kingaroy-TPP
 interface), not from the RTL. Every run starts both resets at time 0 and judges
 no output before they have acted, so a run also passes from a random or
@@ -19,6 +19,16 @@ positions in the slot frame. ``scan_en`` and ``scan_in`` are 0 throughout.
 ``scan_mode`` is 0 and ``scan_clk`` stopped low, except in the scan-mode phase
 at the end of ``+test=ahb_resets``, where ``scan_clk`` runs at 50 ns. A
 watchdog ends every run after 3 ms of simulated time.
+
+The bench draws its stimulus from the simulator's random stream, seeded with
+``+seed`` at the start of the run. The memory models draw their initial
+contents and the invalid read data after each clock edge from random streams
+of their own, seeded from ``+seed`` and the instance's name from the lane or
+train name down, which the RTL and the netlists share. How often the memory
+clocks run therefore does not move the bench's stream: one seed drives the
+same transfers, samples and resets on the RTL and on every netlist. Each run
+prints a digest of that stimulus (every crossing driven, every AHB transfer
+started and every reset edge, with their times) in its last summary line.
 
 A new crossing is driven 1 ns after each ``bc_clk`` edge: a baseline per tower,
 uniform noise, and pulses of five samples with random amplitude. ``dig_bcr``
@@ -67,13 +77,26 @@ The frames of these crossings are not checked. A crossing that ``rst_n`` cuts
 is updated with its own configuration or not at all, never with cleared
 registers.
 
-The train position is computed for every possible first copied crossing in
-the twelve crossings after ``rst_n`` rises. The first valid crossing ``V`` is
-taken from ``ser_valid`` and checked against the rule of the running state:
-with ``b`` the first crossing captured with ``dig_bcr`` high since reset,
-``V = max(c + 5, b)``. When ``V > b`` the lock ``c = V - 5`` is then exact, and
-when ``V = b`` every ``c`` up to ``b - 5`` stays possible. Frames whose
-pedestal, position or configuration is not settled are skipped and counted.
+The first copied crossing ``c`` is derived from the release of ``rst_n``
+through the synchronizers of both domains (Kingaroy-TPP specification,
+Resets and Slot frame). The ``bc_clk`` synchronizer takes the release at the
+first ``bc_clk`` edge after it, edge ``nb``; its output rises at ``nb + 1``, so
+the toggle first rises at edge ``nb + 2``. The core samples it at its next
+edge, and an edge that coincides with a ``bc_clk`` edge still samples the old
+value; the core's synchronizer has released the sequencer two core edges
+after the release, before any change can be sampled. If the toggle rises at
+the edge of slot 0 of a frame, the sampled value changes at slots 1 and 3
+and the sequencer locks at slot 3; if it rises at the ``bc_clk`` edge in the
+middle of the frame before, the first run is three samples long and the lock
+is again at slot 3 of that frame. So the lock is at slot 3 of the first frame
+that starts at or after the rise, and ``c`` is crossing A of the next frame.
+A release on a ``bc_clk`` edge may be taken at that edge or the next, and
+then both values of ``c`` are kept. The first valid crossing ``V`` is taken
+from ``ser_valid`` and checked against the rule of the running state: with
+``b`` the first crossing captured with ``dig_bcr`` high since reset,
+``V = max(c + 5, b)``; when ``V > b`` it must be ``c + 5`` exactly. The train
+position is computed from ``c`` on. Frames whose pedestal, position or
+configuration is not settled are skipped and counted.
 
 Checks in every run
 -------------------
@@ -101,12 +124,29 @@ Checks in every run
        transfer that the slave ignores after ``hresetn``, at most 400 wait
        states
    * - ``ahb_rdata``
-     - every OKAY read against the model, for all registers and tables; in
-       every ``hclk`` cycle, unchanged except at an edge inside the data phase
-       of a read that can have crossed into the core: one that the slave does
-       not ignore after ``hresetn``, of size 2 and aligned, not started while
-       the core is in reset, not answered with an ERROR without wait states
-       and not cut by ``hresetn`` before that edge
+     - every OKAY read against the model, for all registers and tables; every
+       change, at whatever time it falls, only inside the data phase of a
+       read that can have crossed into the core: one that the slave does not
+       ignore after ``hresetn``, of size 2 and aligned, not started while the
+       core is in reset and not answered with an ERROR without wait states.
+       The data phase runs from the edge that takes the address phase to the
+       edge that ends the transfer, both excluded. If ``hresetn`` falls inside
+       it, ``ahb_rdata`` holds from that instant the value it shows then (the
+       word loaded at an earlier edge, or the value before), as the interface
+       requires; a change at the same instant is allowed only at an ``hclk``
+       edge. Each change is recorded with its time and judged once the
+       transfer around it has ended, against the start and end times and the
+       ``hresetn`` falls that the master records, so that no flag set or
+       cleared at the same edge decides the verdict
+   * - memory rows
+     - in every memory model, from 150 ns on: a port 0 write into a row that
+       port 1 holds open after a read at an earlier edge, and a port 1 read of
+       a row that port 0 holds open after a write at an earlier edge. A port
+       whose clock stops after a selected edge keeps that row open until its
+       next rising edge (Kingaroy-TPP specification, Memories); a row is four
+       words of a 512x32 macro and eight of a 1024x8 macro, the width of
+       their column multiplexers. A read of a row that the other port holds
+       open after a read is counted in the last summary line, not failed
    * - latency
      - the frame with the bunch-0 marker of an isolated ``dig_bcr`` sample
        appears exactly 9 ``bc_clk`` periods after its capture edge
@@ -167,7 +207,10 @@ Runs
      - R1, R2, Requests that meet, Pedestal refresh
    * - ``+test=forwarding``
      - saturated position with updates at shifts 1 to 3, so that each word
-       is updated at distances 2 and 3; averages read back after updates stop
+       is updated at distances 2 and 3; averages read back after updates stop;
+       then, in band 3 with shift 1, samples raised so that every tower's
+       average lies at 8,192 or more (bit 13 of each half of the word set in
+       every forwarded copy), and those averages read back
      - Running-average update, forwarding
    * - ``+test=reset_update``
      - ``rst_n`` at ten phases of the slot frame while every crossing updates
@@ -237,11 +280,13 @@ branches stay unreached:
 - the hold arm of the gain bank, whose gated clock runs only for a reset or a
   gain write while ``scan_en`` is low.
 
-Over all runs, coverage reaches 98.5 % of lines and 97.8 % of branches. The
-default draw of the mutants catches 27 of 30 and 19 of 20 in control logic on
-the RTL with the memory clock gates. On the RTL of release 1.1 it caught 28
-of 30 and 19 of 20, and ``--seed 2`` 29 of 30 and 19 of 20; that second draw
-was not repeated on the gated RTL. The table lists each mutant that has
+Over all runs, coverage reaches 98.49 % of lines and 97.76 % of branches
+(run t17 on the RTL of release 1.2 with the testbench of release 1.2.1; the
+same figures as with the testbench of release 1.2). On the same RTL the default draw of the
+mutants catches 28 of 30 and 19 of 20 in control logic, and ``--seed 2``
+30 of 30 and 20 of 20 (run t17). With the testbench of release 1.2 the
+default draw caught 27 of 30 and 19 of 20 (run s08); on the RTL of release
+1.1, ``--seed 2`` caught 29 of 30. The table lists each mutant that has
 survived a draw and what answers it.
 
 .. list-table:: Surviving mutants
@@ -291,27 +336,82 @@ survived a draw and what answers it.
        entry selects only data that nothing uses
    * - the slot lock taken at the first change of the sampled toggle after
        reset, without the run of two
-     - not answered: the lock falls one frame early with the right slots, so
-       the first valid crossing comes two crossings early when it is six
-       crossings after the first copy. The model accepts every first copy in
-       the twelve crossings after ``rst_n`` rises, so no run fails. The
-       specification fixes the lock exactly (Slot frame); a model that
-       derives the first copy from the release time through the two-flop
-       synchronizers of both domains would catch it
+     - caught by ``+test=lock``: the model derives the first copy from the
+       release time through the synchronizers of both domains (Reference
+       model), and the first valid crossing comes two crossings early
+       (``--seed 2`` draw, run t17; it survived that draw on the RTL of
+       release 1.1, when the model accepted every first copy in the twelve
+       crossings after ``rst_n`` rises)
    * - bit 29 of the forwarded copy of the written averages word
        (``written_word``) stuck at 0 in lane 2
-     - not answered: the copy is used only for a read two cycles after the
-       write of the same word, which needs a saturated position, and its
-       bit 29 is bit 13 of tower 1's average. No run forwards such a word in
-       lane 2 with that bit set and then reads the average back or lets it
-       steer a later update that a table read shows. A forwarding run whose
-       averages in every lane reach 8,192 and are read back after the
-       forwarded updates would catch it
+     - caught by ``+test=forwarding``, whose band-3 round keeps every
+       tower's average at 8,192 or more through the forwarded updates and
+       reads the averages back (default draw, run t17). With the testbench of
+       release 1.2 it survived in run s08 and was caught in other runs of the
+       same draw, because the memory models then drew from the bench's random
+       stream and moved the stimulus
    * - ``pk_valid`` of one lane held high after reset
      - none: the extra loads of the formatter's pair registers fall in the
        inactive slot, whose pair tag matches the last active entry, so they
        load the same value again; before the lock they load only the frames
        of crossings before ``V``
+
+Bad inputs of the testbench
+---------------------------
+
+``make bench_bad`` (``tests/cases/bench/cases.py``) runs the testbench on
+copies of the RTL with one fault each, and on the unchanged RTL with the same
+tests. It passes only where each faulty copy fails with the message of the
+check named below and the unchanged RTL passes; an edit that does not apply,
+or a run without a verdict, fails it. CI runs it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Test
+     - Check that fails
+   * - ``rdata_idle``
+     - ``ahb_rdata`` counts up in every idle cycle of the slave
+     - ``lock``
+     - ``ahb_rdata`` changed outside the data phase of a read
+   * - ``rdata_hreset``
+     - ``ahb_rdata`` flips bits when ``hresetn`` falls, so after a fall in a
+       read's data phase it shows neither the word it held nor a loaded one
+     - ``ahb_resets``
+     - ``ahb_rdata`` changed after ``hresetn`` fell in the data phase of a
+       read
+   * - ``open_row_m1``
+     - port 0 of every memory is not clocked at the edge after a write
+       (Kingaroy-TPP design review, M1)
+     - ``workload``
+     - memory rows: a port 1 read of a row that port 0 is still writing
+   * - ``open_row_m2``
+     - port 1 of every memory is not clocked at the edge after a read
+       (design review, M2)
+     - ``workload``
+     - memory rows: a port 0 write into a row that port 1 holds open
+   * - ``lock_first_change``
+     - the slot lock taken at the first change of the sampled toggle
+       (``run_length`` compared with 0 instead of 2)
+     - ``lock``
+     - first valid crossing against the first copy derived from the release
+   * - ``forward_bit29_lane2``
+     - bit 29 of lane 2's registered copy of the written averages word stuck
+       at 0
+     - ``forwarding``
+     - a read of lane 2's averages in band 3
+
+The read-data check of release 1.2 compared ``ahb_rdata`` at each falling
+``hclk`` edge with flags that the AHB master clears at the same edge when
+``hresetn`` has fallen, so its verdict followed the order in which the
+simulator ran the two processes. On the layout of release 1.2, that bench
+fails ``+test=random_resets +seed=2`` on the final netlist from the second
+random start, as the sign-off run s08 did, and 23 of 270 runs of seeds 1 to
+30 (the RTL and the synthesized and final netlists from each start). With the
+check of release 1.2.1, all 270 pass, and every seed gives one stimulus
+digest on every build and start (``scripts/bench_seeds.py``, run t17).
 
 Limits
 ------
@@ -323,12 +423,11 @@ The following is not checked:
 - frames of crossings in flight during a configuration write (those captured
   from nine crossings before the transfer to one after it, and their
   neighbours through the peak finder), during a refresh copy
-  of a pedestal word they use, and while the train position depends on a lock
-  that the output does not reveal;
+  of a pedestal word they use, and, after a release of ``rst_n`` on a
+  ``bc_clk`` edge, while the train position depends on which of the two
+  possible first copies the lock took;
 - the exact core cycle in which an AHB access, an update or a refresh copy
   lands, which is judged only within its window;
-- the exact frame in which the slot sequencer locks, which is judged only
-  within the twelve crossings after ``rst_n`` rises;
 - ``scan_en`` and ``scan_out``: ``scan_en`` is held at 0, so the clock gates'
   test enable and the shift are not exercised, and ``scan_out`` is low in the
   RTL;
@@ -336,20 +435,14 @@ The following is not checked:
   interface makes static;
 - transfers whose request the core drops without a reset, which only a
   ``rst_n`` shorter than its minimum produces;
-- clock pulses that do not change the output register.
-- a memory port whose word line stays on after its clock stops: the macro
-  models of the testbench act only at clock edges, so an access that meets
-  an open row of the other port passes unseen (Kingaroy-TPP design review,
-  item M3). The memory clock gates' closing edges were checked once with a
-  checker of such writes bound to the models, outside the regression.
-- the testbench's AHB read-data check races its own AHB master: both act on
-  the falling ``hclk`` edge, and when ``hresetn`` falls in the half cycle
-  after a read's data is loaded, the master may end the transfer and clear
-  its data-phase flag before the check compares ``ahb_rdata``, which then
-  reports the change at the rising edge before as outside a data phase. The
-  order of the two processes follows the simulated netlist. On the RTL no
-  seed of ``+test=random_resets`` fails; on the gate-level netlists of
-  releases 1.1 and 1.2, 3 to 5 of 30 seeds fail this way, and in every such
-  failure ``hresetn`` falls 1 to 9 ns after the change. The testbench is
-  locked for release 1.2, so the race stays; the sign-off item that it fails
-  is in the pending list.
+- clock pulses that do not change the output register;
+- a memory read of a row that the other port holds open after a read: both
+  ports only read, as they do at every edge that they share, and the
+  specification names only accesses that meet a write (Kingaroy-TPP
+  specification, Memories). Port 0 is not clocked after a read, so an AHB or
+  refresh read on port 0 of the averages or the mask leaves its row open
+  until the port's next access, and port 1 reads such rows: the last summary
+  line counts them (36 in ``+test=reset_update`` and 252 in ``+test=tables``
+  on the RTL of release 1.2, none in the other runs);
+- the timing of a memory access within its clock cycle: the models act at
+  clock edges and the row check judges whole cycles.
