@@ -401,3 +401,23 @@ standard-cell area.
      - 0 (KLayout: none)
      - 39,967, 662,797 (sign-off)
      - `Release run of 1.2 from a clean checkout <s09_release.rst>`_
+   * - t17
+     - 40e99ec
+     - testbench runs on the RTL and the netlists of r32
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Testbench of release 1.2.1 <t17_testbench.rst>`_
+   * - s10
+     - dde948d
+     - whole sign-off run, SIGNOFF PASS
+     - +0.103 (ss)
+     - 0
+     - +0.062 (shift, ff)
+     - 0
+     - 0 (KLayout: none)
+     - 39,967, 662,797 (sign-off)
+     - `Whole sign-off run of the layout of r32 with the testbench of 1.2.1 <s10_signoff.rst>`_

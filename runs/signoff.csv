@@ -10,7 +10,7 @@ kingaroy_tpp,hold_slack_ns,0.061822
 kingaroy_tpp,latency_mode_difference,0
 kingaroy_tpp,max_delays_ns,9.98
 kingaroy_tpp,period_ns,9.98
-kingaroy_tpp,power_mw,232.316
+kingaroy_tpp,power_mw,232.32
 kingaroy_tpp,setup_slack_ns,0.10311
 kingaroy_tpp,synth_cells,39967
 kingaroy_tpp,timed_endpoints,56278
