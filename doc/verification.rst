@@ -445,4 +445,9 @@ The following is not checked:
   line counts them (36 in ``+test=reset_update`` and 252 in ``+test=tables``
   on the RTL of release 1.2, none in the other runs);
 - the timing of a memory access within its clock cycle: the models act at
-  clock edges and the row check judges whole cycles.
+  clock edges and the row check judges whole cycles;
+- ``STATUS.locked`` high before the slot lock: the model fails a read that
+  shows it, but an AHB transfer that is carried out after ``rst_n`` rises
+  reaches the core only after the lock, so the check cannot fail. With
+  ``STATUS.locked`` held at 1 in a copy of the RTL, ``lock``, ``ahb_resets``
+  and ``random_resets`` with seeds 1 and 2 all passed (run t17).

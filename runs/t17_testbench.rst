@@ -141,3 +141,15 @@ Coverage and mutants
 The survivors of the default draw are 3 and 19 (all) and 91 (control), each
 with its reason in the verification document. The bench took 48 s in the
 sign-off run (12 runs; the longest, ``tables``, 3.4 s of simulation).
+
+A check that cannot fail
+------------------------
+
+The model fails a read of ``STATUS`` that shows ``locked`` before the slot
+lock. A copy of the RTL with ``STATUS.locked`` held at 1 passed ``lock``,
+``ahb_resets`` and ``random_resets`` with seeds 1 and 2 (poppy, the harness
+of ``make bench_bad`` with that one case): a transfer that is carried out
+after ``rst_n`` rises starts at least six ``hclk`` cycles after the release
+and crosses into the core after the lock, so no run can see the bit early.
+The case is not in ``make bench_bad``, which holds only faults that the
+testbench must catch; the weakness is listed in the verification document.
