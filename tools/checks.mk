@@ -90,11 +90,13 @@ check_reset_bad: $(CHECK_NETLIST)
 
 # rate changes and resets under traffic, with behavioural memories so that
 # frames are defined
-SWITCH_MACROS = tb/tpp_sram_models.sv
+# the memory models take their random streams and reporting from the
+# bench package, so it comes first
+SWITCH_MACROS = tb/tpp_model_pkg.sv tb/tpp_sram_models.sv
 SWITCH_BAD = $(CHECKS)/bad/switch
 
 check_switch: $(CHECK_NETLIST)
-	SIM_MACROS=$(SWITCH_MACROS) bash tools/simulate.sh $(CHECK_RUN)/switch switch_tb "rate switch passed" \
+	SIM_MACROS="$(SWITCH_MACROS)" bash tools/simulate.sh $(CHECK_RUN)/switch switch_tb "rate switch passed" \
 	  $(CHECK_NETLIST) tests/checks/switch_tb.sv
 
 # the bc2x enable blind to the bc enable, then clocked on the rising edge
@@ -102,13 +104,13 @@ check_switch_bad: $(CHECK_NETLIST)
 	@mkdir -p $(SWITCH_BAD)
 	python3 tests/checks/mutate_netlist.py tie-in-cone $(CHECK_NETLIST) $(SWITCH_BAD)/interlock.v \
 	  --flop u_clocks.enable_bc2x --net u_clocks.enable_bc
-	@if SIM_MACROS=$(SWITCH_MACROS) bash tools/simulate.sh $(SWITCH_BAD)/interlock switch_tb "rate switch passed" \
+	@if SIM_MACROS="$(SWITCH_MACROS)" bash tools/simulate.sh $(SWITCH_BAD)/interlock switch_tb "rate switch passed" \
 	    $(SWITCH_BAD)/interlock.v tests/checks/switch_tb.sv; then \
 	  echo "error: the switch check passed a switch without its interlock"; exit 1; fi
 	@grep -q 'both switch legs enabled' $(SWITCH_BAD)/interlock/sim.log
 	python3 tests/checks/mutate_netlist.py rising-edge $(CHECK_NETLIST) $(SWITCH_BAD)/edge.v \
 	  --flop u_clocks.enable_bc2x
-	@if SIM_MACROS=$(SWITCH_MACROS) bash tools/simulate.sh $(SWITCH_BAD)/edge switch_tb "rate switch passed" \
+	@if SIM_MACROS="$(SWITCH_MACROS)" bash tools/simulate.sh $(SWITCH_BAD)/edge switch_tb "rate switch passed" \
 	    $(SWITCH_BAD)/edge.v tests/checks/switch_tb.sv; then \
 	  echo "error: the switch check passed a switch enable clocked on the rising edge"; exit 1; fi
 	@grep -q 'fmt_clk pulse shorter than' $(SWITCH_BAD)/edge/sim.log

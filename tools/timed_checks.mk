@@ -11,7 +11,7 @@ TIMED_DB = $(TIMED_FROM)/$(DESIGN).odb
 TIMED_NETLIST = $(TIMED_FROM)/$(DESIGN).v
 TIMED_THREADS = 2
 TIMED_TIMEOUT = 1800
-TIMED_MACROS = tb/tpp_sram_models.sv
+TIMED_MACROS = tb/tpp_model_pkg.sv tb/tpp_sram_models.sv
 TIMED_PASS = timed rate switch passed
 TIMED_BENCH = tests/checks/switch_timed_tb.sv
 
@@ -22,7 +22,7 @@ TIMED_ASYNC_FLOPS = ^u_[a-z]+[.]u_[a-z_]+_sync[.]stage1[$$]
 timed_side_ss = max
 timed_side_ff = min
 
-timed_run = SIM_MACROS=$(TIMED_MACROS) CHECK_THREADS=$(TIMED_THREADS) SIM_TIMEOUT=$(TIMED_TIMEOUT) \
+timed_run = SIM_MACROS="$(TIMED_MACROS)" CHECK_THREADS=$(TIMED_THREADS) SIM_TIMEOUT=$(TIMED_TIMEOUT) \
   TIMED_ASYNC_FLOPS='$(TIMED_ASYNC_FLOPS)' PDK_ROOT=$(PDK_ROOT) \
   bash tools/simulate_timed.sh $(1) switch_timed_tb "$(TIMED_PASS)" $(2) $(3) $(4) $(TIMED_BENCH)
 
