@@ -421,3 +421,24 @@ standard-cell area.
      - 0 (KLayout: none)
      - 39,967, 662,797 (sign-off)
      - `Whole sign-off run of the layout of r32 with the testbench of 1.2.1 <s10_signoff.rst>`_
+   * - s11
+     - f5f53a1
+     - release run, ``make signoff`` from a clean checkout; own switch
+       checks failed
+     - +0.103 (ss)
+     - 0
+     - +0.062 (shift, ff)
+     - 0
+     - 0 (KLayout: none)
+     - 39,967, 662,797 (sign-off)
+     - `Release run of f5f53a1, failed in the own checks <s11_release.rst>`_
+   * - s12
+     - 33d11d7
+     - release run, ``make signoff`` from a clean checkout
+     - +0.103 (ss)
+     - 0
+     - +0.062 (shift, ff)
+     - 0
+     - 0 (KLayout: none)
+     - 39,967, 662,797 (sign-off)
+     - `Release run of 1.2.1 from a clean checkout <s12_release.rst>`_
