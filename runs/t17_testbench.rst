@@ -79,7 +79,7 @@ differed between builds.
 Bad inputs
 ----------
 
-``make bench_bad`` (poppy, four-state, from X):
+``make bench_bad`` (the simulator of the netlist checks, four-state, from X):
 
 ::
 
@@ -147,8 +147,9 @@ A check that cannot fail
 
 The model fails a read of ``STATUS`` that shows ``locked`` before the slot
 lock. A copy of the RTL with ``STATUS.locked`` held at 1 passed ``lock``,
-``ahb_resets`` and ``random_resets`` with seeds 1 and 2 (poppy, the harness
-of ``make bench_bad`` with that one case): a transfer that is carried out
+``ahb_resets`` and ``random_resets`` with seeds 1 and 2 (the simulator of
+the netlist checks, the harness of ``make bench_bad`` with that one case): a
+transfer that is carried out
 after ``rst_n`` rises starts at least six ``hclk`` cycles after the release
 and crosses into the core after the lock, so no run can see the bit early.
 The case is not in ``make bench_bad``, which holds only faults that the
