@@ -33,7 +33,7 @@ export REPAIR_DONT_USE SETUP_MARGIN HOLD_MARGIN ROUTE_HOLD_MARGIN SLEW_MARGIN CA
 export CLOCK_MIN_ROUTING_LAYER CLOCK_MAX_ROUTING_LAYER GLOBAL_ROUTE_ADJUSTMENTS DIODE_CELL ANTENNA_MARGIN ANTENNA_SIGNOFF_MARGIN DETAIL_ROUTE_ITERATIONS
 export FILL_CELLS PHYSICAL_CELLS EXTRACTION_RULES CLOCK_TRIM_LIMIT CLOCK_TRIM_ALLOWANCE
 
-.PHONY: area_account power_account targets targets_bad all synth floorplan taps pdn scan_swap global_place stitch place report picture \
+.PHONY: clock_entry area_account power_account targets targets_bad all synth floorplan taps pdn scan_swap global_place stitch place report picture \
         check_floorplan check_floorplan_bad early times clean FORCE \
         cts cts_repair shift_repair global_route detail_route recover clock_trim eco_shift eco eco_limits fill final gds route clocks clocks_cts clocks_bad \
         timing routed_picture signoff_slack
@@ -188,6 +188,11 @@ targets:
 # the target check fails on misses, on a broken report and on a broken pending list
 targets_bad:
 	python3 tests/cases/check_targets/run_cases.py
+
+# rise and fall delays of the candidate clock entries, with the loads of the
+# layout, at the slow and fast corners
+clock_entry:
+	python3 scripts/clock_entry.py --out build/clock_entry
 
 # clock reports in every mode at both corners: after the tree on placed wires,
 # and on the final layout with extracted wires

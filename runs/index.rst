@@ -442,3 +442,13 @@ standard-cell area.
      - 0 (KLayout: none)
      - 39,967, 662,797 (sign-off)
      - `Release run of 1.2.1 from a clean checkout <s12_release.rst>`_
+   * - r33
+     - 4aaf75c
+     - timing of candidate clock entries, cells alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - `Cells of the clock entry <r33_clock_entry.rst>`_
