@@ -225,3 +225,85 @@ reset, lock and scan through the changed wrappers.
      - None: a few reads after each lock, and the block has no function
        without ``dig_bcr``.
      - not covered
+
+Review of the clock entry
+-------------------------
+
+Release 1.3 builds the test multiplexers and the ``fmt_clk`` switch of NAND
+pairs (Kingaroy-TPP specification, Clocks), so that the high phase at the
+registers stays within 0.3 ns of half the period. The change was reviewed by
+reading, before the RTL, against the specification's clocking and reset
+sections. A rate change was started in each ``bc2x_clk`` half period of a
+``bc_clk`` period in both directions, ``rst_n`` was taken before, between and
+after the enables' moves, ``scan_mode`` rose and fell with either leg selected,
+and a runt was put on either leg at the enable flops' edge. Transistor-level
+runs of the kit's cell netlists at ss and zero-delay runs of the old and new
+``tpp_clocks`` against each other supported the reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The enable flops take the falling edge of their leg. The NAND pair
+       falls 0.22 to 0.35 ns sooner than the ``mux2_8``, so the path from
+       ``u_rst_bc_sync.stage2`` to ``enable_bc2x``, at +0.103 ns in 1.2.1,
+       fails setup at ss.
+     - serious
+     - A second delay cell (``clkdlybuf4s25_1``) in front of each enable
+       flop. The enable still reaches its gate about 3.8 ns before the leg's
+       next rising edge at ss.
+     - setup at sign-off; the timing report's section from the reset
+       synchronizer to the enables
+   * - E2
+     - The pads of 1.2.1 take back the high phase that the ``mux2_8`` and the
+       ``or2_4`` add. On a balanced entry a ``dlymetal6s6s_1`` on an inverted
+       stretch shortens the high phase by 0.28 to 0.34 ns.
+     - serious
+     - Both pad lists hold cells whose rise and fall differ by 0.03 ns or
+       less at ss.
+     - clock report, ``duty_cycle``
+   * - E3
+     - The clock report turns the edge round only at inverters, so it walks
+       a NAND stage on the wrong edge and misreports each stage's share of
+       the high phase without failing.
+     - serious (check)
+     - NAND and NOR stages count as inverting.
+     - clock report stage tables of the layout of 1.3
+   * - E4
+     - ``scan_mode`` falling while ``scan_clk`` and a functional clock are
+       high closes both legs of every multiplexer for the inverter's delay,
+       and each tree and enable flop sees an extra falling edge (0.76 ns
+       low at ss with an ``inv_1``). The ``mux2`` gives none.
+     - minor
+     - ``scan_mode`` changes only while the clocks are low, and ``rst_n`` is
+       asserted after it falls (Kingaroy-TPP specification, Clocks, and
+       Kingaroy-TPP interface, Ports). The inverter is an ``inv_2``.
+     - not covered; the testbench raises ``scan_mode`` with the clocks low
+   * - E5
+     - The nets inside the multiplexers and the switch lie above the roots
+       from which the clock stage protects the clock nets, so later repairs
+       could buffer them.
+     - minor
+     - The clock stage protects them too.
+     - clock report stage tables (no cell between the NANDs)
+   * - E6
+     - Rate changes in each half period in both directions, and ``rst_n``
+       during a change, in the new polarity. A disabled leg's NAND sits high,
+       and an enable that changes while its leg is low leaves it high, so the
+       output NAND sees no event.
+     - none
+     - None: the switch behaves edge for edge as the AND-OR switch.
+     - ``check_switch``, ``check_switch_timed`` and their bad cases
+   * - E7
+     - A runt on a leg reaching the gate and the enable flop's clock passes
+       both structures from 0.23 ns at half swing. The NAND pair passes runts
+       about 0.05 ns narrower.
+     - minor
+     - None: the clock source gives no runts.
+     - not covered
