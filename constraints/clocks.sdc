@@ -17,21 +17,21 @@ if {$constraint_mode in {func10g func5g}} {
   if {$constraint_mode eq "func10g"} {
     # 10.24 Gb/s runs the switch on its bc2x_clk leg; holding the leg gates keeps the
     # enable flops out of the clock's path, and leaves the rate change to simulation
-    set_case_analysis 1 [get_pins u_clocks.u_fmt_bc2x_and/B]
-    set_case_analysis 0 [get_pins u_clocks.u_fmt_bc_and/B]
+    set_case_analysis 1 [get_pins u_clocks.u_fmt_bc2x_nand/B]
+    set_case_analysis 0 [get_pins u_clocks.u_fmt_bc_nand/B]
     set fmt_master bc2x_clk
     set fmt_setup 0.37425
   } else {
     # 5.12 Gb/s runs the switch on its bc_clk leg, held as in func10g
-    set_case_analysis 0 [get_pins u_clocks.u_fmt_bc2x_and/B]
-    set_case_analysis 1 [get_pins u_clocks.u_fmt_bc_and/B]
+    set_case_analysis 0 [get_pins u_clocks.u_fmt_bc2x_nand/B]
+    set_case_analysis 1 [get_pins u_clocks.u_fmt_bc_nand/B]
     set fmt_master bc_clk
     set fmt_setup 0.7485
   }
   # fmt_clk is the live leg at the switch output; -combinational keeps its source
   # latency on the gates and off the enable flops
   create_generated_clock -name fmt_clk -source [get_ports $fmt_master] -master_clock $fmt_master \
-    -divide_by 1 -combinational [get_pins u_clocks.u_fmt_or/X]
+    -divide_by 1 -combinational [get_pins u_clocks.u_fmt_nand/Y]
 
   # uncertainty: setup 3% of each period
   set_clock_uncertainty -setup 0.7485 [get_clocks bc_clk]

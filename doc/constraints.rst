@@ -24,12 +24,12 @@ Modes
    * - ``func10g``
      - ``bc_clk``, ``core_clk``, ``bc2x_clk``, ``fmt_clk``, ``hclk``
      - ``scan_mode`` = 0, ``scan_en`` = 0, ``scan_in`` = 0,
-       ``u_fmt_bc2x_and/B`` = 1, ``u_fmt_bc_and/B`` = 0
+       ``u_fmt_bc2x_nand/B`` = 1, ``u_fmt_bc_nand/B`` = 0
      - 12.475 ns, master ``bc2x_clk``
    * - ``func5g``
      - ``bc_clk``, ``core_clk``, ``bc2x_clk``, ``fmt_clk``, ``hclk``
      - ``scan_mode`` = 0, ``scan_en`` = 0, ``scan_in`` = 0,
-       ``u_fmt_bc2x_and/B`` = 0, ``u_fmt_bc_and/B`` = 1
+       ``u_fmt_bc2x_nand/B`` = 0, ``u_fmt_bc_nand/B`` = 1
      - 24.950 ns, master ``bc_clk``
    * - ``shift``
      - ``scan_clk``
@@ -37,7 +37,7 @@ Modes
      - not defined, ``scan_clk`` passes the switch
 
 The switch pins belong to ``u_clocks`` and are named as in the flat netlist
-(``u_clocks.u_fmt_or/X``). Every mode is timed at the slow and fast corners
+(``u_clocks.u_fmt_nand/Y``). Every mode is timed at the slow and fast corners
 and at the typical one.
 
 Clocks
@@ -63,7 +63,7 @@ Clocks
      - 12.475
      - 0.37425
    * - ``fmt_clk``
-     - ``u_clocks.u_fmt_or/X``, generated, divide by 1
+     - ``u_clocks.u_fmt_nand/Y``, generated, divide by 1
      - 12.475 or 24.950
      - 0.37425 or 0.7485
    * - ``hclk``
@@ -250,7 +250,7 @@ so every exception keeps its reason. Each port delay that counts from the mean
 clock arrival becomes a number: an input adds the clock's arrival at the
 reference register, late for ``-max`` and early for ``-min``, and an output
 takes the other one off. For ``fmt_clk`` the arrival at its source pin
-(``u_clocks.u_fmt_or/X``) is taken off first. The file sources nothing and
+(``u_clocks.u_fmt_nand/Y``) is taken off first. The file sources nothing and
 calls no procedure of any tool, and it stops on a constraint command that it
 cannot write out.
 

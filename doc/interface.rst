@@ -131,7 +131,7 @@ Ports
      - in
      - 1
      - static
-     - test mode: ``scan_clk`` on every tree, synchronizers bypassed
+     - test mode (``scan_clk`` on every tree, synchronizers bypassed), changed only while every clock is low
    * - ``scan_en``
      - in
      - 1

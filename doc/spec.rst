@@ -77,16 +77,31 @@ Every clock enters at the west end and passes a test multiplexer, which selects
 ``scan_clk`` when ``scan_mode`` is high. The glitchless switch takes the
 multiplexed ``bc_clk`` and ``bc2x_clk`` and gives ``fmt_clk``. It has one
 enable flop per leg, clocked on the falling edge of that leg and cross-coupled
-with the other leg's enable, and gates each leg with an AND before an OR. A leg
-is enabled only after the other leg's enable has fallen, and enables change
-only while their leg is low, so no ``fmt_clk`` pulse is shorter than a
-high phase of ``bc2x_clk`` (6.24 ns). The select comes from the rate register in
-the core domain through a ``bc_clk`` register. In ``scan_mode`` the switch is
-held on its ``bc_clk`` leg. The two enable flops are the only flops outside the
-scan chains.
+with the other leg's enable, and gates each leg with a NAND into a NAND that
+joins the legs. A leg is enabled only after the other leg's enable has fallen,
+and enables change only while their leg is low, so no ``fmt_clk`` pulse is
+shorter than a high phase of ``bc2x_clk`` (6.24 ns). The select comes from the
+rate register in the core domain through a ``bc_clk`` register. In
+``scan_mode`` the switch is held on its ``bc_clk`` leg. The two enable flops
+are the only flops outside the scan chains.
+
+``scan_mode`` is static. It must change only while ``scan_clk`` and the
+functional clocks are low, and ``rst_n`` must be asserted after it falls and
+before functional operation. When ``scan_mode`` falls, both legs of every test
+multiplexer are closed for the delay of ``u_scan_mode_inv``, and a clock that
+is high at that moment would see an extra falling edge.
+
+The multiplexers and the switch are built of NAND gates in pairs. A
+non-inverting gate such as a ``mux2`` or an ``or2`` falls up to 0.3 ns later
+than it rises at the slow corner, and every register of the clock would see
+that as a longer high phase. In two inverting stages of the same kind the
+difference of the first is taken back by the second. The steady high phase at
+every register clock pin of ``core_clk`` and ``fmt_clk`` must lie within 0.3 ns
+of half the period at every corner.
 
 The kit cells of the clock structure have fixed instance names in
-``tpp_clocks``, so that the constraints can name their pins.
+``tpp_clocks``, so that the constraints can name their pins. ``<clock>`` stands
+for ``bc``, ``core``, ``bc2x`` and ``hclk``.
 
 .. list-table::
    :header-rows: 1
@@ -94,17 +109,26 @@ The kit cells of the clock structure have fixed instance names in
    * - Instance
      - Cell
      - Function
-   * - ``u_bc_tmux``, ``u_core_tmux``, ``u_bc2x_tmux``, ``u_hclk_tmux``
-     - ``sky130_fd_sc_hd__mux2_2``
-     - test multiplexer (A0 functional clock, A1 ``scan_clk``, S ``scan_mode``)
+   * - ``u_scan_mode_inv``
+     - ``sky130_fd_sc_hd__inv_2``
+     - ``scan_mode`` inverted for the functional legs
+   * - ``u_<clock>_tmux_func``
+     - ``sky130_fd_sc_hd__nand2_4``
+     - test multiplexer, functional leg (A clock port, B ``scan_mode`` inverted)
+   * - ``u_<clock>_tmux_scan``
+     - ``sky130_fd_sc_hd__nand2_4``
+     - test multiplexer, scan leg (A ``scan_clk``, B ``scan_mode``)
+   * - ``u_<clock>_tmux``
+     - ``sky130_fd_sc_hd__nand2_8``
+     - test multiplexer output (A functional leg, B scan leg)
    * - ``u_fmt_bc_hold``, ``u_fmt_bc2x_hold``
      - ``sky130_fd_sc_hd__or2_1``, ``sky130_fd_sc_hd__and2b_1``
      - leg enable held on the ``bc_clk`` leg in ``scan_mode``
-   * - ``u_fmt_bc_and``, ``u_fmt_bc2x_and``
-     - ``sky130_fd_sc_hd__and2_2``
+   * - ``u_fmt_bc_nand``, ``u_fmt_bc2x_nand``
+     - ``sky130_fd_sc_hd__nand2_4``
      - switch leg gate (A leg clock, B leg enable)
-   * - ``u_fmt_or``
-     - ``sky130_fd_sc_hd__or2_2``
+   * - ``u_fmt_nand``
+     - ``sky130_fd_sc_hd__nand2_8``
      - switch output, source of ``fmt_clk``
 
 Every clock gate is ``sky130_fd_sc_hd__sdlclkp`` behind ``tpp_clock_gate``, with

@@ -19,34 +19,94 @@ module tpp_clocks (
 );
 
   logic clk_bc2x;
+  logic scan_mode_n;
+  logic bc_func_n;
+  logic bc_scan_n;
+  logic core_func_n;
+  logic core_scan_n;
+  logic bc2x_func_n;
+  logic bc2x_scan_n;
+  logic hclk_func_n;
+  logic hclk_scan_n;
 
   // test multiplexers
-  sky130_fd_sc_hd__mux2_2 u_bc_tmux (
-    .A0 (bc_clk),
-    .A1 (scan_clk),
-    .S  (scan_mode),
-    .X  (clk_bc)
+  // each is built of NAND gates, whose rise and fall delays cancel from one
+  // stage to the next, where a mux2 falls slower than it rises
+  sky130_fd_sc_hd__inv_2 u_scan_mode_inv (
+    .A (scan_mode),
+    .Y (scan_mode_n)
   );
 
-  sky130_fd_sc_hd__mux2_2 u_core_tmux (
-    .A0 (core_clk),
-    .A1 (scan_clk),
-    .S  (scan_mode),
-    .X  (clk_core)
+  sky130_fd_sc_hd__nand2_4 u_bc_tmux_func (
+    .A (bc_clk),
+    .B (scan_mode_n),
+    .Y (bc_func_n)
   );
 
-  sky130_fd_sc_hd__mux2_2 u_bc2x_tmux (
-    .A0 (bc2x_clk),
-    .A1 (scan_clk),
-    .S  (scan_mode),
-    .X  (clk_bc2x)
+  sky130_fd_sc_hd__nand2_4 u_bc_tmux_scan (
+    .A (scan_clk),
+    .B (scan_mode),
+    .Y (bc_scan_n)
   );
 
-  sky130_fd_sc_hd__mux2_2 u_hclk_tmux (
-    .A0 (hclk),
-    .A1 (scan_clk),
-    .S  (scan_mode),
-    .X  (clk_h)
+  sky130_fd_sc_hd__nand2_8 u_bc_tmux (
+    .A (bc_func_n),
+    .B (bc_scan_n),
+    .Y (clk_bc)
+  );
+
+  sky130_fd_sc_hd__nand2_4 u_core_tmux_func (
+    .A (core_clk),
+    .B (scan_mode_n),
+    .Y (core_func_n)
+  );
+
+  sky130_fd_sc_hd__nand2_4 u_core_tmux_scan (
+    .A (scan_clk),
+    .B (scan_mode),
+    .Y (core_scan_n)
+  );
+
+  sky130_fd_sc_hd__nand2_8 u_core_tmux (
+    .A (core_func_n),
+    .B (core_scan_n),
+    .Y (clk_core)
+  );
+
+  sky130_fd_sc_hd__nand2_4 u_bc2x_tmux_func (
+    .A (bc2x_clk),
+    .B (scan_mode_n),
+    .Y (bc2x_func_n)
+  );
+
+  sky130_fd_sc_hd__nand2_4 u_bc2x_tmux_scan (
+    .A (scan_clk),
+    .B (scan_mode),
+    .Y (bc2x_scan_n)
+  );
+
+  sky130_fd_sc_hd__nand2_8 u_bc2x_tmux (
+    .A (bc2x_func_n),
+    .B (bc2x_scan_n),
+    .Y (clk_bc2x)
+  );
+
+  sky130_fd_sc_hd__nand2_4 u_hclk_tmux_func (
+    .A (hclk),
+    .B (scan_mode_n),
+    .Y (hclk_func_n)
+  );
+
+  sky130_fd_sc_hd__nand2_4 u_hclk_tmux_scan (
+    .A (scan_clk),
+    .B (scan_mode),
+    .Y (hclk_scan_n)
+  );
+
+  sky130_fd_sc_hd__nand2_8 u_hclk_tmux (
+    .A (hclk_func_n),
+    .B (hclk_scan_n),
+    .Y (clk_h)
   );
 
   // reset synchronizers
@@ -83,8 +143,8 @@ module tpp_clocks (
   logic enable_bc2x;
   logic leg_bc;
   logic leg_bc2x;
-  logic gate_bc;
-  logic gate_bc2x;
+  logic gate_bc_n;
+  logic gate_bc2x_n;
 
   // each enable changes on its own leg's falling edge, and only after the
   // other leg's enable has fallen; a reset selects the bc2x leg the same way
@@ -117,22 +177,22 @@ module tpp_clocks (
     .X   (leg_bc2x)
   );
 
-  sky130_fd_sc_hd__and2_2 u_fmt_bc_and (
+  sky130_fd_sc_hd__nand2_4 u_fmt_bc_nand (
     .A (clk_bc),
     .B (leg_bc),
-    .X (gate_bc)
+    .Y (gate_bc_n)
   );
 
-  sky130_fd_sc_hd__and2_2 u_fmt_bc2x_and (
+  sky130_fd_sc_hd__nand2_4 u_fmt_bc2x_nand (
     .A (clk_bc2x),
     .B (leg_bc2x),
-    .X (gate_bc2x)
+    .Y (gate_bc2x_n)
   );
 
-  sky130_fd_sc_hd__or2_2 u_fmt_or (
-    .A (gate_bc),
-    .B (gate_bc2x),
-    .X (clk_fmt)
+  sky130_fd_sc_hd__nand2_8 u_fmt_nand (
+    .A (gate_bc_n),
+    .B (gate_bc2x_n),
+    .Y (clk_fmt)
   );
 
 endmodule

@@ -26,7 +26,7 @@ proc role {name master} {
     clock_pad* "clock pad" clock_*_lead "clock trunk and spine" clock_*_root "clock trunk and spine"
     clock_*_trunk* "clock trunk and spine" clock_*_spine* "clock trunk and spine"
     clock_*_tap* "clock tap" clock_*_gates* "clock tap" clock_enable_delay_* "clock enable delay"
-    clkbuf_* "clock tree" u_clocks.u_*_tmux "clock switch" u_clocks.u_fmt_* "clock switch"
+    clkbuf_* "clock tree" u_clocks.u_*_tmux* "clock switch" u_clocks.u_scan_mode_inv "clock switch" u_clocks.u_fmt_* "clock switch"
     hold* "hold buffer" input* "port buffer" output* "port buffer"
     antbuf* "antenna buffer" antload* "antenna buffer" scan_out_gate_* "scan chain gate"
     rebuffer* "timing repair" split* "timing repair" remap* "timing repair" gate_clone* "timing repair"

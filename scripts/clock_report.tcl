@@ -154,6 +154,7 @@ if {[llength $enables] != 2} {
 proc stage_kind {name master} {
   foreach {pattern kind} {
     {u_clocks.u_*_tmux} "test multiplexer"
+    {u_clocks.u_*_tmux_*} "test multiplexer"
     {u_clocks.u_fmt_*} "switch"
     {clock_*_lead} "lead"
     {clock_*_trunk*} "trunk stage"
@@ -246,7 +247,7 @@ proc clock_stages {pin} {
     set master [get_property [get_lib_cells -of_objects $cell] name]
     set rows [linsert $rows 0 [list [stage_kind $name $master] $name $master \
       [arrival $driver rise] [arrival $driver fall] $edge]]
-    if {[string match *inv* $master]} {
+    if {[regexp {__(clk)?(inv|nand|nor)} $master]} {
       set edge [other_edge $edge]
     }
     set current [clock_input $cell $edge]
@@ -316,7 +317,7 @@ proc pad_sum {pin clock} {
     set cell [get_cells -of_objects $driver]
     set master [get_property [get_lib_cells -of_objects $cell] name]
     set input_edge $edge
-    if {[string match *inv* $master]} {
+    if {[regexp {__(clk)?(inv|nand|nor)} $master]} {
       set input_edge [other_edge $edge]
     }
     set input [clock_input $cell $input_edge]
@@ -463,11 +464,26 @@ if {$mode eq "shift"} {
 
 # steady phases at the register clock pins of the functional clocks that
 # need an even duty cycle; fmt_clk is the bc2x_clk leg in func10g and the
-# bc_clk leg in func5g
+# bc_clk leg in func5g. The other clocks are recorded, not judged.
 set duty_lines {}
 set duty_details {}
-foreach name {fmt_clk core_clk} {
+foreach name {fmt_clk core_clk bc_clk bc2x_clk hclk scan_clk} {
   if {![info exists domain($name)]} {
+    continue
+  }
+  set judged [expr {$name in {fmt_clk core_clk}}]
+  # registers behind the switch are listed under its legs' clocks too, and
+  # carry the arrivals of both; they count under fmt_clk alone
+  set pins $domain($name)
+  if {!$judged && [info exists domain(fmt_clk)]} {
+    set pins {}
+    foreach pin $domain($name) {
+      if {$pin ni $domain(fmt_clk)} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
     continue
   }
   set period [get_property [get_clocks $name] period]
@@ -476,7 +492,7 @@ foreach name {fmt_clk core_clk} {
   set high_max -1e9
   set worst_high 1e9
   set worst_low 1e9
-  foreach pin $domain($name) {
+  foreach pin $pins {
     set rise [arrival $pin rise max]
     set fall [arrival $pin fall max]
     set high [expr {$fall - $rise}]
@@ -492,6 +508,12 @@ foreach name {fmt_clk core_clk} {
     set worst_low [expr {min($worst_low, $period + [arrival $pin rise min] - $fall)}]
   }
   set off [expr {max(abs($high_max - $half), abs($high_min - $half))}]
+  if {!$judged} {
+    lappend duty_lines [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8s  %s" $name \
+      [llength $pins] $period $high_min $high_max [expr {$period - $high_max}] [expr {$period - $high_min}] \
+      $worst_high $worst_low $off - recorded]
+    continue
+  }
   set status [judge duty_cycle $off $duty_limit]
   lappend duty_lines [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f  %s" $name \
     [llength $domain($name)] $period $high_min $high_max [expr {$period - $high_max}] [expr {$period - $high_min}] \

@@ -44,7 +44,7 @@ output_ns = [0.0, 10.0]
 # clock control at the switch, not port timing
 [[timing.offset]]
 name = ["u_clocks.enable_bc*"]
-reason = "the two switch enable flops are clocked on the falling edge of their own leg at the switch inputs, ahead of every tree, so that a change of leg lands while that leg is low and never cuts a fmt_clk pulse (specification, Clocks); their small delay cell only moves the change later inside the low phase"
+reason = "the two switch enable flops are clocked on the falling edge of their own leg at the switch inputs, ahead of every tree, so that a change of leg lands while that leg is low and never cuts a fmt_clk pulse (specification, Clocks); their two delay cells only move the change later inside the low phase"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]

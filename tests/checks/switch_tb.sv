@@ -91,9 +91,9 @@ module switch_tb;
   );
 
   // switch output and leg enables, by the fixed instance names of the switch
-  wire fmt_clk = dut.\u_clocks.u_fmt_or .X;
-  wire bc_leg_enable = dut.\u_clocks.u_fmt_bc_and .B;
-  wire bc2x_leg_enable = dut.\u_clocks.u_fmt_bc2x_and .B;
+  wire fmt_clk = dut.\u_clocks.u_fmt_nand .Y;
+  wire bc_leg_enable = dut.\u_clocks.u_fmt_bc_nand .B;
+  wire bc2x_leg_enable = dut.\u_clocks.u_fmt_bc2x_nand .B;
 
   // pll clocks rise together every 49.9 ns from 0
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
