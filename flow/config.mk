@@ -84,23 +84,21 @@ CTS_TARGET = 3.5
 CTS_SPINE_PITCH = 1000
 CTS_REGIONS_PER_STAGE = 2
 CTS_MIN_TAP_SINKS = 3
+# a gate's small group of registers joins a copy of the gate across a macro
+# row where its own band's nearest copy is more than 3 regions farther
+CTS_GATE_CROSSING = 3
 CTS_SPINE_SPREAD = 20
-# the test multiplexers, from the RTL's mux2_2: 0.07 to 0.15 ns sooner at the
-# slow corner on the core and bc_clk legs
-CTS_TEST_MUX_CELL = sky130_fd_sc_hd__mux2_8
 # port buffer of scan_clk beside the multiplexers, 0.05 ns sooner at the slow
 # corner than a clkbuf_16
 CTS_SCAN_CLOCK_BUFFER = sky130_fd_sc_hd__buf_8
-# a lead inverter beside the multiplexer drives the first stage of each
-# band's trunk, so that the multiplexer sees one light load
-CTS_SPINE_LEAD_CELL = sky130_fd_sc_hd__clkinv_8
+# the multiplexers' and the switch's output NAND drives the first stage of
+# each band's trunk itself; a lead inverter would add a stage
+CTS_SPINE_LEAD_CELL =
 # express trunk to the middle of each clock's regions, a stage every 1,000 um
 CTS_FEED = middle
 CTS_TRUNK_PITCH = 1000
 # spines of their own along the bands beyond the macro rows
 CTS_BAND_SPINES = 1
-# switch gates with rise and fall delays closer together than the RTL's sizes
-CTS_SWITCH_CELLS = u_fmt_or sky130_fd_sc_hd__or2_4 u_fmt_bc_and sky130_fd_sc_hd__and2_4 u_fmt_bc2x_and sky130_fd_sc_hd__and2_4
 CTS_SPINE_CELL = sky130_fd_sc_hd__clkinv_16
 # register taps drive only the root buffer of their tree, which stands beside
 # them; gate taps drive their gates
@@ -118,18 +116,19 @@ CTS_GATES_ON_SPINE = 1
 # its driver and a copy, or a tap gives its tree's root back; sign-off's
 # extraction reads such nets about 25% slower than the flow's
 CTS_SPLIT_SLEW = 0.32
-CTS_ENABLE_DELAY_CELL = sky130_fd_sc_hd__clkdlybuf4s50_1
+# the multiplexers' NAND pair falls 0.35 ns sooner than a mux2 at the slow
+# corner, which the enables' delay takes up
+CTS_ENABLE_DELAY_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
 CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 # slew at the registers at the slow corner, for about 0.14 ns at the typical one
 CTS_MAX_SLEW = 0.22
-# pad cells with their delay in place at the slow corner, largest first: on a
-# true stretch cells that rise slower than they fall, on an inverted stretch
-# (in front of an inverting tap) cells that fall slower, since the test
-# multiplexers and the switch lengthen the high phase by 0.3 to 0.55 ns
-CTS_PAD_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_1 0.90 sky130_fd_sc_hd__clkdlybuf4s25_1 0.60 sky130_fd_sc_hd__clkdlybuf4s15_1 0.36 sky130_fd_sc_hd__clkbuf_1 0.19
-CTS_INVERTED_PAD_CELLS = sky130_fd_sc_hd__dlymetal6s6s_1 0.75 sky130_fd_sc_hd__dlymetal6s4s_1 0.57 sky130_fd_sc_hd__dlymetal6s2s_1 0.38 sky130_fd_sc_hd__clkbuf_1 0.19
+# pad cells with their delay in place at the slow corner, largest first, each
+# rising and falling within 0.03 ns of each other, so that pads leave the
+# high phase as the clock entry gives it
+CTS_PAD_CELLS = sky130_fd_sc_hd__clkdlybuf4s50_2 0.95 sky130_fd_sc_hd__clkdlybuf4s25_1 0.60 sky130_fd_sc_hd__clkdlybuf4s15_1 0.36 sky130_fd_sc_hd__clkbuf_2 0.15
+CTS_INVERTED_PAD_CELLS = $(CTS_PAD_CELLS)
 CTS_PAD_ROUNDS = 16
 CLOCK_INSERTION_LIMIT = 4.5
 CLOCK_SKEW_LIMIT = 0.6

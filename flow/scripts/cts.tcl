@@ -123,8 +123,11 @@ proc loads_of {net} {
 }
 
 # groups of fewer registers than a tree is worth join the nearest group of the
-# same kind; a lone register on a tap of its own is reached by one long wire
-proc merge_small {groups_name} {
+# same kind; a lone register on a tap of its own is reached by one long wire.
+# With a crossing cost, a group of another band counts as that many regions
+# farther, so that a register far from the rest of its band hangs on the
+# nearest copy across a macro row instead of a tree spanning the block.
+proc merge_small {groups_name {crossing -1}} {
   upvar 1 $groups_name groups
   set least $::env(CTS_MIN_TAP_SINKS)
   foreach key [lsort [array names groups]] {
@@ -135,10 +138,10 @@ proc merge_small {groups_name} {
     set best ""
     foreach other [array names groups] {
       lassign [split $other ,] other_region other_band
-      if {$other eq $key || $other_band ne $band} {
+      if {$other eq $key || ($other_band ne $band && $crossing < 0)} {
         continue
       }
-      set distance [expr {abs($other_region - $region)}]
+      set distance [expr {abs($other_region - $region) + ($other_band ne $band ? $crossing : 0)}]
       if {$best eq "" || $distance < $best_distance ||
           ($distance == $best_distance && [llength $groups($other)] > [llength $groups($best)])} {
         set best $other
@@ -202,7 +205,7 @@ proc pin_name {iterm} {
 set enable_bc [driver_of [[instance u_clocks.u_fmt_bc_hold] findITerm A]]
 set enable_bc2x [driver_of [[instance u_clocks.u_fmt_bc2x_hold] findITerm B]]
 set switch [list [instance u_clocks.u_fmt_bc_hold] [instance u_clocks.u_fmt_bc2x_hold] $enable_bc $enable_bc2x \
-  [instance u_clocks.u_fmt_bc_and] [instance u_clocks.u_fmt_bc2x_and] [instance u_clocks.u_fmt_or]]
+  [instance u_clocks.u_fmt_bc_nand] [instance u_clocks.u_fmt_bc2x_nand] [instance u_clocks.u_fmt_nand]]
 # with the cells between the enables and their leg, which invert for the falling edge
 foreach enable [list $enable_bc $enable_bc2x] {
   set iterm [$enable findITerm CLK]
@@ -230,30 +233,13 @@ foreach inst [$block getInsts] {
 
 set roots(core) [output_net [instance u_clocks.u_core_tmux]]
 set roots(bc) [output_net [instance u_clocks.u_bc_tmux]]
-set roots(fmt) [output_net [instance u_clocks.u_fmt_or]]
+set roots(fmt) [output_net [instance u_clocks.u_fmt_nand]]
 set roots(hclk) [output_net [instance u_clocks.u_hclk_tmux]]
 
-# the test multiplexers are the first stage of every clock; a stronger cell
-# passes a sharper edge to each spine's lead inverter and to the switch legs
-foreach name {bc core bc2x hclk} {
-  set mux [instance u_clocks.u_${name}_tmux]
-  $mux setDoNotTouch 0
-  $mux swapMaster [$db findMaster $::env(CTS_TEST_MUX_CELL)]
-}
-
-# the switch gates, sized for edges of equal delay: the RTL's or2 falls about
-# 0.5 ns later than it rises at the slow corner, which the fmt_clk high phase
-# keeps all the way to the registers
-foreach {name cell} $::env(CTS_SWITCH_CELLS) {
-  set inst [instance u_clocks.$name]
-  $inst setDoNotTouch 0
-  $inst swapMaster [$db findMaster $cell]
-}
-
-# scan_clk reaches all five multiplexers through its port buffer, which the
-# functional modes see as data and size for data; at this load a data buffer
-# passes the edge sooner than a clock buffer of the same drive
-set scan_driver [driver_of [[instance u_clocks.u_core_tmux] findITerm A1]]
+# scan_clk reaches the scan legs of all four multiplexers through its port
+# buffer, which the functional modes see as data and size for data; at this
+# load a data buffer passes the edge sooner than a clock buffer of the same drive
+set scan_driver [driver_of [[instance u_clocks.u_core_tmux_scan] findITerm A]]
 if {[regexp {__(buf|clkbuf)_} [[$scan_driver getMaster] getName]]} {
   $scan_driver setDoNotTouch 0
   $scan_driver setPlacementStatus PLACED
@@ -274,7 +260,7 @@ foreach gate $gates {
     lassign [load_point $iterm] load_x load_y
     lappend group([region_at $load_x],[band_at $load_y]) $iterm
   }
-  merge_small group
+  merge_small group $::env(CTS_GATE_CROSSING)
   set keep ""
   foreach key [array names group] {
     if {$keep eq "" || [llength $group($key)] > [llength $group($keep)]} {
@@ -571,16 +557,21 @@ lappend tap_nets [[output_net $buffer] getName]
 lappend pad_points [list hclk [$buffer getName] [$buffer findITerm A]]
 lappend fixed $buffer
 
-# the enables take their leg's falling edge behind a delay cell, so that the
+# the enables take their leg's falling edge behind delay cells, so that the
 # bc_clk registers that feed them, clocked at the end of the tree, meet setup;
 # their change still lands well inside the leg's low phase
 foreach enable [list $enable_bc $enable_bc2x] name {bc bc2x} {
   set iterm [$enable findITerm CLK]
   lassign [center $enable] x y
-  set delay [add_cell clock_enable_delay_$name $::env(CTS_ENABLE_DELAY_CELL) [$iterm getNet] $x [expr {$y + 3}]]
-  $iterm disconnect
-  $iterm connect [output_net $delay]
-  lappend fixed $delay
+  set index 0
+  foreach cell $::env(CTS_ENABLE_DELAY_CELLS) {
+    set suffix [expr {$index == 0 ? "" : "_$index"}]
+    set delay [add_cell clock_enable_delay_$name$suffix $cell [$iterm getNet] $x [expr {$y + 3 + 3 * $index}]]
+    $iterm disconnect
+    $iterm connect [output_net $delay]
+    lappend fixed $delay
+    incr index
+  }
 }
 
 set gated_nets {}
@@ -906,9 +897,8 @@ foreach stage {taps gates} {
         set pads($name) {}
       }
       set need [need $name]
-      # an inverted stretch takes cells that fall slower than they rise, a
-      # true one cells that rise slower, so that the pads take back some of
-      # the high phase that the multiplexers and the switch add
+      # each polarity has its own list, so that pads can take back a high
+      # phase that the stages above lengthen
       set cells [expr {[inverting [$iterm getInst]] ? $inverted_pad_cells : $pad_cells}]
       # a cell that overshot is not tried again at the same point
       if {$need < -0.6 * $finest && [llength $pads($name)] > 0} {
@@ -950,6 +940,12 @@ foreach inst $fixed {
 
 # later repairs leave every clock net as it is
 set pending [concat [lmap clock {core bc fmt hclk} {set roots($clock)}] [list [output_net [instance u_clocks.u_bc2x_tmux]]]]
+# and the nets inside the multiplexers and the switch, above the roots
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clocks\.(u_\w+_tmux_(func|scan)|u_fmt_(bc|bc2x)_nand|u_scan_mode_inv)$} [plain_name $inst]]} {
+    [output_net $inst] setDoNotTouch 1
+  }
+}
 set clock_nets 0
 while {[llength $pending] > 0} {
   set pending [lassign $pending net]

@@ -49,6 +49,8 @@ section "output, bc_clk to fmt_clk" -from [get_clocks bc_clk] -to [get_clocks fm
 section "rate select, u_config to bc_clk register" -from [get_cells u_config.*rate*] -to [get_clocks bc_clk]
 section "rate select, bc_clk register to switch enables" -from [get_cells u_formatter.fmt_sel_bc2x*] \
   -to [get_pins -of_objects [get_cells u_clocks.enable_*] -filter "name == D"]
+section "reset, bc_clk synchronizer to switch enables" -from [get_cells u_clocks.u_rst_bc_sync.stage2*] \
+  -to [get_pins -of_objects [get_cells u_clocks.enable_*] -filter "name == D"]
 
 # congestion of the routing grid, once
 if {$mode ne "func10g"} {

@@ -14,7 +14,7 @@ proc is_flop {inst} {
 proc switch_flops {} {
   set found {}
   foreach gate [$::block getInsts] {
-    if {![regexp {^u_clocks\.u_fmt_\w+_and$} [plain_name $gate]]} {
+    if {![regexp {^u_clocks\.u_fmt_(bc|bc2x)_nand$} [plain_name $gate]]} {
       continue
     }
     set pending [list [$gate findITerm B]]
