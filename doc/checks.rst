@@ -226,9 +226,9 @@ rate write and after every reset. The run then has three parts.
    rate.
 
 Every rate change and every reset is followed by at least eight frames at the
-expected rate before the next one starts. ``fmt_clk`` is the net on pin X of
-``u_clocks.u_fmt_or``, and the leg enables are the nets on pin B of
-``u_clocks.u_fmt_bc_and`` and ``u_clocks.u_fmt_bc2x_and``. The end of a write
+expected rate before the next one starts. ``fmt_clk`` is the net on pin Y of
+``u_clocks.u_fmt_nand``, and the leg enables are the nets on pin B of
+``u_clocks.u_fmt_bc_nand`` and ``u_clocks.u_fmt_bc2x_nand``. The end of a write
 is the ``hclk`` edge at which ``ahb_readyout`` completes it, and a word is
 sampled 3 ns after the rising edge of ``fmt_clk`` that launched it.
 
@@ -358,7 +358,7 @@ the memory count exactly. Inputs change from the clock at one of their own
 port registers. The bench makes 16 rate writes, started in each of the four
 ``bc2x_clk`` half periods within ``bc_clk``, in both directions, then pulls
 ``rst_n`` low 16 times during a change, spread over the crossings around the
-switch's select change. ``fmt_clk`` is watched at ``u_clocks.u_fmt_or/X`` and
+switch's select change. ``fmt_clk`` is watched at ``u_clocks.u_fmt_nand/Y`` and
 at four leaf registers from the west to the east end of the south band.
 
 .. list-table::
@@ -366,24 +366,29 @@ at four leaf registers from the west to the east end of the south band.
 
    * - Observed
      - Requirement
-   * - high phases at the switch output and the leaves
-     - at least 6.2375 ns
-   * - low phases
-     - at least the lesser of 6.2375 ns and the steady 10.24 Gb/s low phase
-       at the same point
+   * - high and low phases at the switch output and the leaves, from the
+       release of ``rst_n`` to the first rate write
+     - at least 5.9375 ns, half the period less the duty-cycle limit of 0.3 ns
+   * - the same, after the first rate write
+     - at least the lesser of 6.2375 ns and the steady 10.24 Gb/s phase of
+       the same kind at the same point
    * - ``ser_valid``
      - high again within four crossings of the end of the rate write, and
        every bunch-0 marker in the right frame
    * - timing checks of the cell models
      - none, but at the first stage of a synchronizer
 
-The low-phase rule is relative because the clock path falls slower than it
-rises, so the steady low phase at 10.24 Gb/s is already shorter than
-6.2375 ns (5.78 ns at ss and 6.07 ns at ff on the layout of r29). A switch
-that cuts a phase still fails it. The steady phases themselves are judged by
-the clock report's duty-cycle item, whose miss is listed. ``check_switch_timed_bad`` runs the bench on
-the rising-edge mutant of ``u_clocks.enable_bc2x`` and on an SDF that delays
-that enable by 5.5 ns, and passes only when both fail on a short high phase.
+The rule after the first write is relative because the clock path rises and
+falls at slightly different delays, so that one of the steady phases at
+10.24 Gb/s is already shorter than 6.2375 ns. A switch that cuts a phase still
+fails it, and the floor of 5.9375 ns holds the steady phases themselves. On the layout of
+r34 at ss the steady 10.24 Gb/s phases at the leaves are 6.12 to 6.15 ns high
+and 6.33 to 6.35 ns low, so the low phase lies 0.39 ns and the high phase
+0.19 ns above the floor. At ff they are 6.19 to 6.20 ns high and 6.28 to
+6.29 ns low. ``check_switch_timed_bad`` runs the bench on the rising-edge
+mutant of ``u_clocks.enable_bc2x`` and on an SDF that delays that enable by
+5.5 ns, each of which must fail on a short high phase, and on an SDF that
+delays the rise of the switch output by 0.4 ns, which must fail on the floor.
 
 Layout gate
 -----------

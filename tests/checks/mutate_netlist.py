@@ -184,8 +184,18 @@ def sdf_delay(args):
     found = path.search(text, match.end(), end)
     if not found:
         sys.exit(f"error: {args.instance} has no IOPATH {args.path}")
-    line = re.sub(r"-?\d+\.\d+", lambda value: f"{float(value.group()) + args.add:.4f}", found.group())
-    print(f"made {args.path} of {args.instance} {args.add} ns slower: {line}")
+    # the first triple of an IOPATH is the output's rise, the second its fall
+    triples = list(re.finditer(r"\(([-\d.:]*)\)", found.group()))
+    if len(triples) != 2:
+        sys.exit(f"error: IOPATH {args.path} of {args.instance} has {len(triples)} triples, expected rise and fall")
+    line = found.group()
+    for position in reversed(range(2)):
+        if args.edge != "both" and position != ("rise", "fall").index(args.edge):
+            continue
+        triple = triples[position]
+        slower = re.sub(r"-?\d+\.\d+", lambda value: f"{float(value.group()) + args.add:.4f}", triple.group())
+        line = line[:triple.start()] + slower + line[triple.end():]
+    print(f"made {args.path} of {args.instance} {args.add} ns slower on {args.edge}: {line}")
     return text[:found.start()] + line + text[found.end():]
 
 
@@ -227,6 +237,7 @@ def main():
     slower.add_argument("--instance", required=True, help="instance, without the suffix that synthesis adds after $")
     slower.add_argument("--path", required=True, help="input and output pin, as 'CLK Q'")
     slower.add_argument("--add", type=float, required=True, help="ns added to every value of the path")
+    slower.add_argument("--edge", choices=("rise", "fall", "both"), default="both", help="output edge made slower")
     slower.set_defaults(run=sdf_delay)
 
     args = parser.parse_args()

@@ -12,6 +12,9 @@ module switch_timed_tb;
   localparam realtime CLOCK_START = 2 * BC_PERIOD;
   localparam realtime MIN_PHASE = BC2X_PERIOD / 2;
   localparam realtime TOLERANCE = 0.001;
+  // a steady phase may lie this far from half the period (Kingaroy-TPP
+  // specification, Clocks)
+  localparam realtime DUTY_LIMIT = 0.3;
   // inputs change this long after the clock reaches their port registers,
   // inside the 0 to 10 ns that the constraints allow
   localparam realtime INPUT_DELAY = 2.0;
@@ -103,12 +106,12 @@ module switch_timed_tb;
   localparam int SWITCH_OUTPUT = 0;
   localparam int PORT_REGISTER = 2;
   wire [POINTS-1:0] fmt_points;
-  assign fmt_points[0] = dut.\u_clocks.u_fmt_or .X;
+  assign fmt_points[0] = dut.\u_clocks.u_fmt_nand .Y;
   assign fmt_points[1] = dut.\u_clocks.u_rst_fmt_sync.stage2$_DFF_P_ .CLK;
   assign fmt_points[2] = dut.\u_formatter.ser_valid$_DFF_P_ .CLK;
   assign fmt_points[3] = dut.\u_formatter.held_word[72]$_DFF_P_ .CLK;
   assign fmt_points[4] = dut.\u_formatter.held_word[49]$_DFF_P_ .CLK;
-  string point_names [POINTS] = '{"u_clocks.u_fmt_or/X", "u_clocks.u_rst_fmt_sync.stage2/CLK",
+  string point_names [POINTS] = '{"u_clocks.u_fmt_nand/Y", "u_clocks.u_rst_fmt_sync.stage2/CLK",
                                   "u_formatter.ser_valid/CLK", "u_formatter.held_word[72]/CLK",
                                   "u_formatter.held_word[49]/CLK"};
 
@@ -120,8 +123,8 @@ module switch_timed_tb;
   assign core_points[1] = dut.\g_lane[0].u_lane.tap_sample[114]$_DFF_P_ .CLK;
   string core_point_names [CORE_POINTS] = '{"g_lane[1].u_lane.tap_sample[3]/CLK", "g_lane[0].u_lane.tap_sample[114]/CLK"};
 
-  wire bc_leg_enable = dut.\u_clocks.u_fmt_bc_and .B;
-  wire bc2x_leg_enable = dut.\u_clocks.u_fmt_bc2x_and .B;
+  wire bc_leg_enable = dut.\u_clocks.u_fmt_bc_nand .B;
+  wire bc2x_leg_enable = dut.\u_clocks.u_fmt_bc2x_nand .B;
   wire bc_reset_n = dut.\u_clocks.u_rst_bc_sync.u_bypass .X;
   wire rate_register = dut.\u_config.rate$_SDFFE_PP0P_ .Q;
   wire switch_select = dut.\u_formatter.fmt_sel_bc2x$_SDFF_PP1_ .Q;
@@ -223,10 +226,12 @@ module switch_timed_tb;
   endfunction
 
   // fmt_clk phases
-  // every high phase from the release of rst_n is held to half a bc2x_clk
-  // period. The clock path falls later than it rises, which shortens every
-  // low phase, so a low phase is held to the steady low phase at 10.24 Gb/s
-  // before the first rate write where that is shorter
+  // the clock path rises and falls at slightly different delays, which
+  // shortens one steady phase at a register, so every phase after the first
+  // rate write is held to half a bc2x_clk period or to the steady phase of its
+  // kind at 10.24 Gb/s before that write, whichever is shorter. No phase from
+  // the release of rst_n on may be shorter than half the period less the duty
+  // cycle limit.
   bit reference_open = 1;
   realtime last_change [POINTS];
   logic last_value [POINTS];
@@ -261,9 +266,10 @@ module switch_timed_tb;
     end else if (clean[point]) begin
       automatic realtime length = now - last_change[point];
       automatic int kind = last_value[point];
-      automatic realtime limit = kind || reference[point][0] > MIN_PHASE ? MIN_PHASE : reference[point][0];
+      automatic realtime limit = reference[point][kind] > MIN_PHASE ? MIN_PHASE : reference[point][kind];
+      if (reference_open) limit = MIN_PHASE - DUTY_LIMIT;
       if (reference_open && length < reference[point][kind]) reference[point][kind] = length;
-      if ((kind || !reference_open) && length < limit - TOLERANCE) begin
+      if (length < limit - TOLERANCE) begin
         fail($sformatf("fmt_clk %s phase of %0.4f ns at %s, shorter than %0.4f ns", kind ? "high" : "low",
                        length, point_names[point], limit));
       end
@@ -773,9 +779,9 @@ module switch_timed_tb;
     $display("%0d rate changes and %0d resets, %0d frames with %0d bunch-0 markers and %0d with a sum above 0",
              switches, resets, frames, markers, busy_frames);
     for (int point = 0; point < POINTS; point++) begin
-      $display("fmt_clk at %s: shortest high %0.4f ns, low %0.4f ns; steady 10.24 Gb/s high %0.4f ns, low %0.4f ns; %0d of %0d phases under %0.4f ns",
+      $display("fmt_clk at %s: shortest high %0.4f ns, low %0.4f ns; steady 10.24 Gb/s high %0.4f ns, low %0.4f ns, floor %0.4f ns; %0d of %0d phases under %0.4f ns",
                point_names[point], shortest[point][1], shortest[point][0], reference[point][1], reference[point][0],
-               short_of_spec[point], phases[point], MIN_PHASE);
+               MIN_PHASE - DUTY_LIMIT, short_of_spec[point], phases[point], MIN_PHASE);
       if (reference[point][0] > 1.0e8 || reference[point][1] > 1.0e8) begin
         fail($sformatf("no steady phases at %s", point_names[point]));
       end
