@@ -48,7 +48,9 @@ check_switch_timed_ss check_switch_timed_ff: check_switch_timed_%: $(TIMED)/%/$(
 	$(call timed_run,$(TIMED)/$*/switch,$(TIMED_NETLIST),$<,$(timed_side_$*))
 
 # the bc2x enable flop clocked on the rising edge, and its clock-to-output
-# delay made 5.5 ns longer, so that its enable moves inside a high phase
+# delay made 5.5 ns longer, so that its enable moves inside a high phase; and
+# the switch output rising 0.4 ns late, which shortens every steady high
+# phase under the floor of half the period less 0.3 ns
 TIMED_BAD = $(TIMED)/bad
 
 check_switch_timed_bad: $(TIMED)/ss/$(DESIGN).sdf $(TIMED_NETLIST)
@@ -62,4 +64,9 @@ check_switch_timed_bad: $(TIMED)/ss/$(DESIGN).sdf $(TIMED_NETLIST)
 	@if $(call timed_run,$(TIMED_BAD)/late_enable,$(TIMED_NETLIST),$(TIMED_BAD)/late_enable.sdf,max); then \
 	  echo "error: the timed switch check passed a switch enable that changes inside a high phase"; exit 1; fi
 	@grep -q 'fmt_clk high phase of' $(TIMED_BAD)/late_enable/sim.log
-	@echo "the timed switch check fails on both broken inputs"
+	python3 tests/checks/mutate_netlist.py sdf-delay $< $(TIMED_BAD)/late_rise.sdf \
+	  --instance u_clocks.u_fmt_nand --path "B Y" --add 0.4 --edge rise
+	@if $(call timed_run,$(TIMED_BAD)/late_rise,$(TIMED_NETLIST),$(TIMED_BAD)/late_rise.sdf,max); then \
+	  echo "error: the timed switch check passed a steady high phase 0.4 ns short"; exit 1; fi
+	@grep -q 'fmt_clk high phase of .* shorter than 5.9375 ns' $(TIMED_BAD)/late_rise/sim.log
+	@echo "the timed switch check fails on all three broken inputs"
