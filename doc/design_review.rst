@@ -307,3 +307,17 @@ runs of the kit's cell netlists at ss and zero-delay runs of the old and new
      - minor
      - None: the clock source gives no runts.
      - not covered
+   * - E8
+     - Found on an earlier layout of 1.3, not by the reading. The switch took
+       its ``bc_clk`` leg from the NAND that drives the ``bc_clk`` trunks,
+       while the ``bc2x_clk`` leg's NAND drives only the switch, so the
+       ``bc2x_clk`` leg reached the switch 0.32 ns sooner at ss. With the
+       trees balanced in ``func5g``, the ``fmt_clk`` registers came that much
+       early in ``func10g``, and the ``bc_clk`` domain's skew reached the
+       0.6 ns limit.
+     - serious
+     - The switch's ``bc_clk`` leg has an output NAND of its own
+       (``u_bc_tmux_leg``), and the ``bc_clk`` enable flop is clocked from
+       it.
+     - clock report, skew of the ``bc_clk`` domain and at the output
+       registers in ``func10g``

@@ -91,6 +91,12 @@ before functional operation. When ``scan_mode`` falls, both legs of every test
 multiplexer are closed for the delay of ``u_scan_mode_inv``, and a clock that
 is high at that moment would see an extra falling edge.
 
+The switch takes its ``bc_clk`` leg from a second output NAND of the
+``bc_clk`` multiplexer, apart from the one that drives the ``bc_clk`` tree, so
+that both legs reach the switch through the same cells and load and
+``fmt_clk`` has the same latency at either rate. The ``bc_clk`` enable flop is
+clocked from that leg.
+
 The multiplexers and the switch are built of NAND gates in pairs. A
 non-inverting gate such as a ``mux2`` or an ``or2`` falls up to 0.3 ns later
 than it rises at the slow corner, and every register of the clock would see
@@ -121,6 +127,10 @@ for ``bc``, ``core``, ``bc2x`` and ``hclk``.
    * - ``u_<clock>_tmux``
      - ``sky130_fd_sc_hd__nand2_8``
      - test multiplexer output (A functional leg, B scan leg)
+   * - ``u_bc_tmux_leg``
+     - ``sky130_fd_sc_hd__nand2_8``
+     - second output of the ``bc_clk`` multiplexer, the switch's ``bc_clk``
+       leg
    * - ``u_fmt_bc_hold``, ``u_fmt_bc2x_hold``
      - ``sky130_fd_sc_hd__or2_1``, ``sky130_fd_sc_hd__and2b_1``
      - leg enable held on the ``bc_clk`` leg in ``scan_mode``

@@ -19,6 +19,7 @@ module tpp_clocks (
 );
 
   logic clk_bc2x;
+  logic clk_bc_leg;
   logic scan_mode_n;
   logic bc_func_n;
   logic bc_scan_n;
@@ -53,6 +54,14 @@ module tpp_clocks (
     .A (bc_func_n),
     .B (bc_scan_n),
     .Y (clk_bc)
+  );
+
+  // the switch's bc_clk leg has an output of its own, so that both legs reach
+  // the switch through the same cells and load, apart from the bc_clk tree
+  sky130_fd_sc_hd__nand2_8 u_bc_tmux_leg (
+    .A (bc_func_n),
+    .B (bc_scan_n),
+    .Y (clk_bc_leg)
   );
 
   sky130_fd_sc_hd__nand2_4 u_core_tmux_func (
@@ -148,7 +157,7 @@ module tpp_clocks (
 
   // each enable changes on its own leg's falling edge, and only after the
   // other leg's enable has fallen; a reset selects the bc2x leg the same way
-  always_ff @(negedge clk_bc) begin
+  always_ff @(negedge clk_bc_leg) begin
     if (!rst_bc_n) begin
       enable_bc <= 1'b0;
     end else begin
@@ -178,7 +187,7 @@ module tpp_clocks (
   );
 
   sky130_fd_sc_hd__nand2_4 u_fmt_bc_nand (
-    .A (clk_bc),
+    .A (clk_bc_leg),
     .B (leg_bc),
     .Y (gate_bc_n)
   );
