@@ -63,5 +63,66 @@ foreach name [lsort -unique $drivers] {
 }
 puts "repairs: $sized drivers sized up on nets within a quarter of the slew limit"
 
+# memory read data: sign-off read the net of one memory output 21% above this
+# extraction and past the memory's capacitance limit (27.59 fF against
+# 27.56 fF), so the load buffer of a net that this extraction reads over three
+# quarters of the limit moves beside the memory pin
+foreach lib $::env(SRAM_LIBS) {
+  set handle [open $lib]
+  set text [read $handle]
+  close $handle
+  if {![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell]} {
+    error "repairs: no cell in $lib"
+  }
+  set limits [lmap {match value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {set value}]
+  if {[llength $limits] == 0} {
+    error "repairs: no capacitance limit in $lib"
+  }
+  set cap_limit($cell) [tcl::mathfunc::min {*}$limits]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set limit $cap_limit([$master getName])
+  set macro [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set pin_name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+    set cap [get_property [get_nets -of_objects [get_pins [string map {[ \\[ ] \\]} $pin_name]]] capacitance]
+    if {$cap <= 0.75 * $limit} {
+      continue
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads $other
+      }
+    }
+    set buffer [expr {[llength $loads] == 1 ? [[lindex $loads 0] getInst] : ""}]
+    if {$buffer eq "" || ![regexp {__(buf|clkbuf)_} [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} {
+      puts [format "repairs: %s reads %.4f pF against %.4f pF, and has no single load buffer to move" $pin_name $cap $limit]
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+      set y [expr {[$macro yMin] - [dbu 8]}]
+    } else {
+      set y [expr {[$macro yMax] + [dbu 5]}]
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "repairs: %s reads %.4f pF against %.4f pF, its buffer %s moves beside it" $pin_name $cap $limit [$buffer getName]]
+    incr moved
+  }
+}
+puts "repairs: $moved memory output buffers moved beside their pins"
+
 # the constraints again, with their own slew limit
 load_timing func10g

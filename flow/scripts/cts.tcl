@@ -1,7 +1,7 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 # the trees are balanced in func5g, which runs fmt_clk on the switch's bc_clk
-# leg as shift does; that leg is the later one, since its multiplexer also
-# drives the bc_clk spine
+# leg as shift does; both legs reach the switch through output NANDs of the
+# same load, so fmt_clk arrives at about the same time in func10g
 load_timing func5g
 
 set_dont_use $::env(REPAIR_DONT_USE)
@@ -37,9 +37,18 @@ proc band_of {inst} {
 }
 
 proc band_at {y} {
+  # a register in a channel between the memories of a row counts to the band
+  # at the nearer edge of the row, since its tree would otherwise climb the
+  # channel on one long wire
   if {$y < $::south_top} {
+    if {$y > $::south_bottom && $::south_top - $y < $y - $::south_bottom} {
+      return middle
+    }
     return south
   } elseif {$y > $::north_bottom} {
+    if {$y < $::north_top && $y - $::north_bottom < $::north_top - $y} {
+      return middle
+    }
     return north
   }
   return middle
@@ -177,7 +186,25 @@ set middle [expr {($south_top + $north_bottom) / 2.0}]
 set spread $::env(CTS_SPINE_SPREAD)
 array set spine_y [list core [expr {$middle + $spread}] bc $middle fmt [expr {$middle - $spread}]]
 
-# test multiplexers and the fmt switch at the west end, next to the clock pins
+# the multiplexers of the switch's legs at the west end, each beside its
+# clock pin: placement leaves an output NAND among its registers, hundreds of
+# um east, and the switch's bc_clk leg then reached the switch 0.3 ns later
+# than its bc2x_clk leg. The core_clk and hclk multiplexers stay where
+# placement puts them, beside the trees they feed.
+set entry_x [expr {[microns [[$block getCoreArea] xMin]] + 4}]
+foreach {name port} {bc bc_clk bc2x bc2x_clk} {
+  set pin_y [microns [[[$block findBTerm $port] getBBox] yMin]]
+  set column 0
+  foreach suffix {_func _scan "" _leg} {
+    set inst [$block findInst u_clocks.u_${name}_tmux$suffix]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    $inst setLocation [dbu [expr {$entry_x + 6 * ($column % 2)}]] [dbu [expr {$pin_y + 3 * ($column / 2)}]]
+    $inst setPlacementStatus PLACED
+    incr column
+  }
+}
 set west [lindex [center [instance u_clocks.u_core_tmux]] 0]
 
 # regions from the west end to half a region short of the east core edge; a
@@ -187,7 +214,8 @@ set core_right [microns [[$block getCoreArea] xMax]]
 set per_stage $::env(CTS_REGIONS_PER_STAGE)
 set region_count [expr {max(1, round(($core_right - $west) * $per_stage / $::env(CTS_SPINE_PITCH)))}]
 set pitch [expr {($core_right - $west) / ($region_count - 0.5)}]
-set switch_y [lindex [center [instance u_clocks.u_bc_tmux]] 1]
+# the switch halfway between its legs
+set switch_y [expr {([lindex [center [instance u_clocks.u_bc_tmux_leg]] 1] + [lindex [center [instance u_clocks.u_bc2x_tmux]] 1]) / 2}]
 proc driver_of {iterm} {
   foreach other [[$iterm getNet] getITerms] {
     if {[$other isOutputSignal]} {
@@ -939,10 +967,11 @@ foreach inst $fixed {
 }
 
 # later repairs leave every clock net as it is
-set pending [concat [lmap clock {core bc fmt hclk} {set roots($clock)}] [list [output_net [instance u_clocks.u_bc2x_tmux]]]]
+set pending [concat [lmap clock {core bc fmt hclk} {set roots($clock)}] \
+  [list [output_net [instance u_clocks.u_bc2x_tmux]] [output_net [instance u_clocks.u_bc_tmux_leg]]]]
 # and the nets inside the multiplexers and the switch, above the roots
 foreach inst [$block getInsts] {
-  if {[regexp {^u_clocks\.(u_\w+_tmux_(func|scan)|u_fmt_(bc|bc2x)_nand|u_scan_mode_inv)$} [plain_name $inst]]} {
+  if {[regexp {^u_clocks\.(u_\w+_tmux_(func|scan|leg)|u_fmt_(bc|bc2x)_nand|u_scan_mode_inv)$} [plain_name $inst]]} {
     [output_net $inst] setDoNotTouch 1
   }
 }
