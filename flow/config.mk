@@ -161,6 +161,10 @@ ANTENNA_MARGIN = 50
 # percent below the antenna ratios, read without the diodes' own area as
 # sign-off reads them, that nets with diodes are kept
 ANTENNA_SIGNOFF_MARGIN = 10
+# memory pins that get a diode beside them in the eco stage: sign-off credits
+# no diffusion where the route climbs to the pin's layer and back between the
+# driver and the pin, which the flow's checker credits (run s13)
+ANTENNA_DIODE_PINS = g_lane[1].u_lane.u_avg_ram.u_macro/addr0[4]
 DETAIL_ROUTE_ITERATIONS = 64
 
 # edits of the routed database: area and power taken back on paths with

@@ -124,5 +124,26 @@ foreach inst [$block getInsts] {
 }
 puts "repairs: $moved memory output buffers moved beside their pins"
 
+# a diode beside each memory pin that ANTENNA_DIODE_PINS names
+set index 0
+foreach name $::env(ANTENNA_DIODE_PINS) {
+  set split [string last / $name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]] eq "NULL"} {
+    error "repairs: no pin $name for a diode"
+  }
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DIODE_CELL)] antenna_pin_$index]
+  set pin [$iterm getBBox]
+  $diode setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $diode setPlacementStatus PLACED
+  foreach diode_iterm [$diode getITerms] {
+    if {[[$diode_iterm getMTerm] getSigType] eq "SIGNAL"} {
+      $diode_iterm connect [$iterm getNet]
+    }
+  }
+  incr index
+}
+puts "repairs: $index diodes beside named memory pins"
+
 # the constraints again, with their own slew limit
 load_timing func10g
