@@ -382,10 +382,10 @@ The rule after the first write is relative because the clock path rises and
 falls at slightly different delays, so that one of the steady phases at
 10.24 Gb/s is already shorter than 6.2375 ns. A switch that cuts a phase still
 fails it, and the floor of 5.9375 ns holds the steady phases themselves. On the layout of
-r34 at ss the steady 10.24 Gb/s phases at the leaves are 6.12 to 6.15 ns high
-and 6.33 to 6.35 ns low, so the low phase lies 0.39 ns and the high phase
-0.19 ns above the floor. At ff they are 6.19 to 6.20 ns high and 6.28 to
-6.29 ns low. ``check_switch_timed_bad`` runs the bench on the rising-edge
+r34 at ss the steady 10.24 Gb/s phases at the leaves are 6.14 to 6.18 ns high
+and 6.29 to 6.33 ns low, so the low phase lies 0.35 ns and the high phase
+0.20 ns above the floor. At ff they are 6.18 to 6.20 ns high and 6.28 to
+6.30 ns low. ``check_switch_timed_bad`` runs the bench on the rising-edge
 mutant of ``u_clocks.enable_bc2x`` and on an SDF that delays that enable by
 5.5 ns, each of which must fail on a short high phase, and on an SDF that
 delays the rise of the switch output by 0.4 ns, which must fail on the floor.

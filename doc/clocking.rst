@@ -29,8 +29,8 @@ trunk carries no taps, and the latest register is reached through the same
 length of wire as before, so wire rather than delay cells takes up most of
 the difference between near and far regions.
 
-Each multiplexer (for ``fmt_clk``, ``u_fmt_or``) drives one lead inverter
-beside it, which drives the first stage of one trunk for each band. A trunk
+Each multiplexer's output NAND (for ``fmt_clk``, the switch's ``u_fmt_nand``)
+drives the first stage of one trunk for each band itself. A trunk
 climbs from the pins to its band, then runs east, with an inverter at least
 every 1,000 um, to the feed point halfway between the clock's westernmost and
 easternmost regions. There a spine stage starts each way, with a further stage
@@ -51,13 +51,11 @@ point, saves one stage on the far bands.
    * - Item
      - Value
    * - test multiplexers
-     - ``mux2_8`` (``mux2_2`` in the RTL)
+     - ``nand2_4`` legs and a ``nand2_8`` output, as in the RTL
    * - switch gates
-     - ``or2_4`` and ``and2_4`` (``or2_2`` and ``and2_2`` in the RTL)
+     - ``nand2_4`` legs and a ``nand2_8`` output, as in the RTL
    * - ``scan_clk`` port buffer
      - ``buf_8`` beside the multiplexers
-   * - lead inverter
-     - ``clkinv_8``, one for each clock
    * - trunk and spine stages
      - ``clkinv_16``
    * - regions
@@ -84,10 +82,8 @@ point, saves one stage on the far bands.
      - met3 and met4, as for every clock net that reaches no register
    * - clock gates
      - ``sky130_fd_sc_hd__sdlclkp_4``, one level, beside their gate tap
-   * - pad cells, true stretch
-     - ``clkdlybuf4s50_1``, ``clkdlybuf4s25_1``, ``clkdlybuf4s15_1``, ``clkbuf_1``
-   * - pad cells, inverted stretch
-     - ``dlymetal6s6s_1``, ``dlymetal6s4s_1``, ``dlymetal6s2s_1``, ``clkbuf_1``
+   * - pad cells, both stretches
+     - ``clkdlybuf4s50_2``, ``clkdlybuf4s25_1``, ``clkdlybuf4s15_1``, ``clkbuf_2``
 
 Taps and trees
 --------------
@@ -98,7 +94,12 @@ for each band's clock gates. All of them hang on the band's spine where it
 passes the region. A tap on an inverted stretch of a spine is an inverter, so
 that every tap gives the true clock. A band of a region with fewer than three
 registers joins the nearest group of the same band instead of taking a tap of
-its own, since a lone register on its own tap is reached by one long wire.
+its own, since a lone register on its own tap is reached by one long wire. A
+register placed in a channel between the memories of a row counts to the band
+at the nearer edge of the row. In an earlier build of r34 a register near the
+top of the averages row hung on a south-band tree, whose leaf drove
+it through 340 um of wire up the channel at 228 ps of slew at the typical
+corner.
 
 Once the tree builder has built the tree below a register tap, the tap takes
 over the tree's root: the root buffer goes, and the tap, sized up, drives the
@@ -115,7 +116,11 @@ tree to 0.25 ns and builds leaf clusters of up to 40 registers over 250 um.
 A clock gate whose registers lie in several regions or bands is copied into
 each of them, with its enable and test enable shared, so that no gated tree
 crosses a region boundary or a macro row. Fewer than three registers in a band
-of a region join the copy of the nearest region in that band. The copies carry
+of a region join the copy of the nearest region in that band, or the copy of
+another band where that lies more than three regions nearer
+(``CTS_GATE_CROSSING``). In the first build of r34 a lone register of
+the capture unit at the west end had joined the copy of its gate 3,000 um
+away, whose tree then set the common latency at 5.73 ns. The copies carry
 the gate's name with ``_r``, the region number, and ``n`` or ``s`` for the
 north and south bands. The gates stand beside their gate tap. While the latest
 point of the layout is a gate behind a buffering gate tap, that tap is taken
@@ -144,23 +149,32 @@ Switch and scan clock
 ---------------------
 
 The switch enable flops are clocked on the falling edge of their leg at the
-switch inputs, ahead of every tree, behind one ``clkdlybuf4s50_1`` each. The
-delay cell moves their clock about 0.8 ns later at the slow corner, so that the
-``bc_clk`` registers that feed them (the reset synchronizer and the switch
-select) meet setup at the end of the tree. The enable still changes well inside
-the low phase of its leg. The enable flops are not part of any domain's skew,
-and are listed as clocked apart for port timing in the sign-off configuration.
+switch inputs, ahead of every tree, behind a ``clkdlybuf4s50_1`` and a
+``clkdlybuf4s25_1`` each. The delay cells move their clock about 1.3 ns later
+at the slow corner, so that the ``bc_clk`` registers that feed them (the reset
+synchronizer and the switch select) meet setup at the end of the tree. The
+enable still changes well inside the low phase of its leg. The enable flops are
+not part of any domain's skew, and are listed as clocked apart for port timing
+in the sign-off configuration.
 
-In ``func5g`` and ``shift`` the switch runs on its ``bc_clk`` leg, whose
-multiplexer also drives the ``bc_clk`` lead, so that leg is the later one. The
-trees are balanced in ``func5g`` for that reason.
+The switch's ``bc_clk`` leg comes from an output NAND of its own
+(``u_bc_tmux_leg``), beside the one that drives the ``bc_clk`` trunks, so both
+legs reach the switch through the same cells and load. In an earlier build of
+r34 the switch took its ``bc_clk`` leg from the NAND that drives the
+trunks, and that leg came 0.32 ns later at ss than the ``bc2x_clk`` one. The
+``fmt_clk`` registers, balanced in ``func5g``, then came early in ``func10g``
+and stretched the ``bc_clk`` domain's skew to 0.600 ns. The clock stage places
+the multiplexers of both legs beside their clock pins and the switch halfway
+between them, since placement had left the ``bc_clk`` multiplexer among its
+registers, 250 um east. The trees are balanced in ``func5g``, which runs the
+switch on the leg that ``shift`` also uses.
 
-``scan_clk`` reaches the five multiplexers through one port buffer beside them,
-since sign-off holds every port that switches in some mode to a buffer or pad,
-and ``scan_clk`` switches in the functional modes as data. The buffer is a
-``buf_8``, which at this load passes the edge 0.05 ns sooner at the slow corner
-than the ``clkbuf_16`` that the placement's port buffering gave it. It and the
-multiplexers' other input put 0.21 ns on every register in ``shift`` alone.
+``scan_clk`` reaches the scan legs of the four multiplexers through one port
+buffer beside them, since sign-off holds every port that switches in some mode
+to a buffer or pad, and ``scan_clk`` switches in the functional modes as data.
+The buffer is a ``buf_8``, which at this load passes the edge 0.05 ns sooner at
+the slow corner than the ``clkbuf_16`` that the placement's port buffering gave
+it.
 
 Balancing
 ---------
@@ -172,21 +186,18 @@ corner. Delay cells are added in front of each tap until its registers reach
 the target. A gate tap takes the delay that all of its gates need, and each
 gate then the rest. A cell that overshoots is taken out and a smaller one
 tried. The target is 3.5 ns. Where a point reaches its registers later than
-that, the latest one sets the common latency instead. In r29 the trees are
-balanced to 3.788 ns on placed wires, set by ``clock_core_tap1_north``, with
-55 lead, trunk and spine cells, 56 gate copies and 154 pad cells. The tree as
+that, the latest one sets the common latency instead. In r34 the trees are
+balanced to 3.835 ns on placed wires, set by ``clock_core_tap2_middle``, with
+54 trunk and spine cells, 35 gate copies and 188 pad cells. The tree as
 built is listed in ``build/flow/cts/clock_tree.rpt`` (cells, pad counts, and
 for each point its latency before padding and the remaining difference).
 
-The pad cells differ in how much later they fall than rise. The test
-multiplexers fall 0.30 ns later than they rise at the slow corner, and the
-switch's ``or2_4`` 0.24 ns later, so every register's high phase comes out
-longer than the low phase. A pad in front of a buffering tap passes the true
-clock, and is taken from cells that rise later than they fall
-(``clkdlybuf4s50_1``, 0.07 ns). A pad in front of an inverting tap passes the
-inverted clock, and is taken from cells that fall later than they rise
-(``dlymetal6s6s_1``, 0.30 ns), which on the true clock shortens the high
-phase.
+The entry adds little to the high phase, because each NAND of a pair takes
+back the difference between the rise and fall of the one before it
+(``runs/r33_clock_entry.rst``). The pads must not upset that, so both
+stretches take pad cells whose rise and fall differ by 0.03 ns or less at the
+slow corner. The pads of release 1.2.1 were chosen the other way, to take back
+the 0.3 ns that its ``mux2`` multiplexers and ``or2`` switch added.
 
 Routing moves the arrivals from the balance at the slow corner, and not evenly:
 the spines carry more capacitance once routed than the placement estimate
@@ -263,8 +274,9 @@ The report also lists:
 Measured
 --------
 
-Final layout of r32, extracted wires, in ns. Skew is the spread of the
+Final layout of r34, extracted wires, in ns. Skew is the spread of the
 arrivals. The memory ports' clock pins are among the ``core_clk`` endpoints.
+In ``func10g`` the ``bc_clk`` domain also holds the ``fmt_clk`` registers.
 
 .. list-table::
    :header-rows: 1
@@ -276,47 +288,52 @@ arrivals. The memory ports' clock pins are among the ``core_clk`` endpoints.
      - ``hclk``
      - capture, hand-over, output skew
    * - ``func10g``, slow
-     - 3.595 to 3.977 (0.382)
-     - 3.687 to 3.934 (0.247)
-     - 3.766 to 3.895 (0.128)
-     - 3.800 to 3.837
-     - 0.261, 0.163, 0.168
+     - 3.624 to 4.078 (0.455)
+     - 3.688 to 3.908 (0.220)
+     - 3.688 to 3.877 (0.190)
+     - 3.512 to 3.881
+     - 0.284, 0.305, 0.219
    * - ``func10g``, fast
-     - 1.336 to 1.533 (0.197)
-     - 1.312 to 1.473 (0.161)
-     - 1.320 to 1.404 (0.084)
-     - 1.444 to 1.460
-     - 0.161, 0.111, 0.092
+     - 1.372 to 1.535 (0.162)
+     - 1.399 to 1.493 (0.093)
+     - 1.399 to 1.470 (0.070)
+     - 1.294 to 1.424
+     - 0.135, 0.081, 0.078
    * - ``func5g``, slow
-     - 3.595 to 3.977 (0.382)
-     - 3.687 to 3.948 (0.260)
-     - 3.820 to 3.948 (0.128)
-     - 3.800 to 3.837
-     - 0.261, 0.163, 0.177
+     - 3.624 to 4.078 (0.455)
+     - 3.765 to 3.968 (0.204)
+     - 3.779 to 3.968 (0.189)
+     - 3.512 to 3.881
+     - 0.284, 0.305, 0.195
    * - ``func5g``, fast
-     - 1.336 to 1.533 (0.197)
-     - 1.312 to 1.473 (0.161)
-     - 1.342 to 1.425 (0.084)
-     - 1.444 to 1.460
-     - 0.161, 0.111, 0.113
+     - 1.372 to 1.535 (0.162)
+     - 1.423 to 1.493 (0.070)
+     - 1.423 to 1.493 (0.070)
+     - 1.294 to 1.424
+     - 0.135, 0.081, 0.070
 
-In ``shift`` the registers are clocked from 3.830 to 4.212 ns (0.382) at the
-slow corner and from 1.401 to 1.621 ns (0.220) at the fast one. Every
+In ``shift`` the registers are clocked from 3.746 to 4.271 ns (0.525) at the
+slow corner and from 1.386 to 1.614 ns (0.227) at the fast one. Every
 insertion and skew limit is met in every mode at both corners, the insertion
-limit with at least 0.28 ns in hand. The latest point in ``shift`` and in the
-functional modes at ss is the clock pin of a memory port
-(``g_lane[2].u_lane.u_avg_ram.u_macro/clk0``), one gate below its gate tap.
-The memory port gates are clocked from 3.12 to 3.36 ns and their ports from
-3.72 to 3.98 ns in ``func10g`` at ss, and each gate's enable meets setup with
-0.80 ns or more. The layout has 175 pad cells (154 in r29), and the largest
-sum of pad delay on one path is 2.25 ns (``hclk``, padded for ``shift``).
+limit with at least 0.22 ns in hand. The ``hclk`` tree spreads 0.370 ns at the
+slow corner, because the clock stage split its root net and the copy drives
+the far half of the AHB registers, and its near half sets the early end of
+the ``shift`` skew (``runs/r34_layout.rst``). The memory port gates are
+clocked from 3.22 to 3.39 ns and their ports from 3.82 to 4.00 ns in
+``func10g`` at ss, and each gate's enable meets setup with 2.45 ns or more.
+The layout has 187 pad cells (175 in r32), and the largest sum of pad delay on
+one path is 2.31 ns (``hclk``, padded for ``shift``).
 
-The high phase at the register clock pins exceeds half the period by up to
-0.40 ns on ``core_clk`` and 0.65 ns on ``fmt_clk`` at ss, against 0.3 ns, and
-by at most 0.24 ns at ff. Most of it comes from the test multiplexers, which
-fall 0.28 to 0.30 ns slower than they rise in every size of ``mux2``, and from
-the switch's ``or2_4`` (0.27 ns). The tap and tree stages below the
-``fmt_clk`` spine add 0.10 to 0.13 ns, which moved by 0.02 ns between r29
-(0.63 ns) and r32. It stays listed in the pending list of sign-off. The timed
-rate-switch simulation sees the steady ``fmt_clk`` low phase at 10.24 Gb/s
-from 5.67 to 6.01 ns at ss (6.2375 ns nominal).
+The steady high phase at the register clock pins lies within 0.200 ns of
+half the period on ``core_clk`` and 0.127 ns on ``fmt_clk`` at the slow corner,
+and within 0.074 ns at the fast one, against 0.3 ns. At most registers it is
+now shorter than half the period: at the farthest ``core_clk`` register the
+entry's NAND pair takes 0.070 ns, the clock gate 0.082 ns and the gated tree's
+root 0.040 ns. The ``bc_clk`` and ``hclk`` high phases, recorded but not
+judged, lie within 0.095 and 0.079 ns at the slow corner. In release 1.2.1
+the ``mux2_8`` multiplexers and the ``or2_4`` switch made the high phase up to
+0.397 ns (``core_clk``) and 0.653 ns (``fmt_clk``) longer than half the
+period at the slow corner, a listed miss. The timed rate-switch simulation
+sees the steady ``fmt_clk`` phases at 10.24 Gb/s at the sampled registers
+within 0.10 ns of half the period (Kingaroy-TPP integration notes, Resets and
+rate change).

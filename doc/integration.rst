@@ -7,7 +7,7 @@ the link serializer on its south edge, and clocks, resets, the AHB-Lite bus
 and the scan ports enter on the west edge. The east edge has no pins. Ports,
 registers and the AHB map are specified in the Kingaroy-TPP interface, and the
 function, resets and rate change in the Kingaroy-TPP specification. Figures
-here come from the layout of run r32 and its views unless a line names
+here come from the layout of run r34 and its views unless a line names
 another run.
 
 Views
@@ -69,7 +69,8 @@ Clock insertion
 ---------------
 
 Insertion is the late clock arrival from each clock pin to its registers on
-extracted wires, derates included (``make clocks``, run r32).
+extracted wires, derates included (``make clocks``, run r34). The ``bc_clk``
+rows leave out the registers behind the switch, which have rows of their own.
 
 .. list-table::
    :header-rows: 1
@@ -80,33 +81,37 @@ extracted wires, derates included (``make clocks``, run r32).
      - ff (ns)
    * - ``bc_clk``
      - ``func10g``, ``func5g``
-     - 3.687 to 3.948
-     - 1.312 to 1.473
+     - 3.765 to 3.908
+     - 1.427 to 1.493
    * - ``core_clk``, registers and memory ports
      - ``func10g``, ``func5g``
-     - 3.595 to 3.977
-     - 1.336 to 1.533
+     - 3.624 to 4.078
+     - 1.372 to 1.535
    * - ``bc2x_clk``, through the switch to ``fmt_clk``
      - ``func10g``
-     - 3.766 to 3.895
-     - 1.320 to 1.404
+     - 3.688 to 3.877
+     - 1.399 to 1.470
    * - ``bc_clk``, through the switch to ``fmt_clk``
      - ``func5g``
-     - 3.820 to 3.948
-     - 1.342 to 1.425
+     - 3.779 to 3.968
+     - 1.423 to 1.493
    * - ``hclk``
      - ``func10g``, ``func5g``
-     - 3.800 to 3.837
-     - 1.444 to 1.460
+     - 3.512 to 3.881
+     - 1.294 to 1.424
    * - ``scan_clk``
      - ``shift``
-     - 3.830 to 4.212
-     - 1.401 to 1.621
+     - 3.746 to 4.271
+     - 1.386 to 1.614
 
-The limit is 4.5 ns, met at both corners in every mode with at least 0.28 ns
-in hand. The chip balances the neighbours' clocks against these figures. The
-digitizer and serializer registers sit within 0.3 ns of their domain's mean
-arrival, which the port budgets count from.
+The limit is 4.5 ns, met at both corners in every mode with at least 0.22 ns
+in hand. Release 1.3 builds the test multiplexers and the switch of NAND
+pairs, and gives the switch's two legs output NANDs of the same load, so
+``fmt_clk`` reaches its registers within 0.09 ns of the same time at either
+rate. The ``hclk`` tree spreads 0.37 ns at ss (0.04 ns in 1.2.1), because the
+clock stage split its root net. The chip balances the neighbours' clocks
+against these figures. The digitizer and serializer registers sit within
+0.3 ns of their domain's mean arrival, which the port budgets count from.
 
 Port budgets
 ------------
@@ -124,10 +129,10 @@ and clock uncertainty at zero on both sides. Each compared arc must agree
 within 8 ps, and the check fails on a larger difference, on an arc that has
 a path on one side only, and on a report that is missing or ends without its
 verdict. Of the 34 arcs at each corner 32 are compared, and all 32 agree in
-each of the six models (run r32). Input arcs agree within 0.1 ps, latest
-clock-to-output times within 4.5 ps (``ahb_readyout``) and earliest ones
-within 2.0 ps. On the layout of r29 the earliest ``ser_valid`` output read
-5.1 ps.
+each of the six models (run r34). Input arcs agree within 0.1 ps, latest
+clock-to-output times within 4.4 ps (``ahb_readyout``) and earliest ones
+within 4.3 ps (``ahb_rdata[0]``). On the layout of r32 the latest
+``ahb_readyout`` output read 4.5 ps.
 
 The tolerance follows from the models' own error. Each output's tables take
 the load points of its driving cell, starting at the port's own wire, and the
@@ -139,9 +144,11 @@ stand up to 6.1 ps above flat timing at their own index points, while the
 early ones agree within 0.6 ps. Swept over every index point and the midpoints
 between them, to 0.35 pF and 0.5 ns of clock slew at ss, tt and ff, no output
 arc is off by more than 6.1 ps and no input arc by more than 1.1 ps (run r29,
-``make views_model_error``). On the views of r32 the same sweep gives at most
-5.1 ps on outputs and 1.2 ps on inputs. The 8 ps tolerance covers this with
-about 2 ps to spare. The model writer has no setting for its index points, so
+``make views_model_error``). On the views of r32 the same sweep gave at most
+5.1 ps on outputs and 1.2 ps on inputs, and on those of r34 it gives 7.89 ps
+on outputs (``func10g`` and ``func5g`` at ss) and 0.82 ps on inputs. The 8 ps
+tolerance covers the views of r34 with 0.11 ps to spare, so a later layout may
+need the tolerance derived again. The model writer has no setting for its index points, so
 the same bound holds for a top that loads the ports differently.
 
 .. list-table::
@@ -151,32 +158,41 @@ the same bound holds for a top that loads the ports differently.
      - Model at ss (ns)
      - Flat at ss (ns)
    * - ``dig_sample[0]``, setup / hold
-     - -1.8534 / 2.5340
-     - -1.8534 / 2.5340
+     - -1.4705 / 2.3648
+     - -1.4705 / 2.3648
    * - ``dig_bcr``, setup / hold
-     - 0.4311 / 1.5559
-     - 0.4311 / 1.5559
+     - -0.5510 / 2.3467
+     - -0.5510 / 2.3467
    * - ``ser_word[0]``, latest / earliest output
-     - 5.5792 / 4.9006
-     - 5.5765 / 4.9008
+     - 5.3604 / 4.7139
+     - 5.3585 / 4.7177
    * - ``ser_valid``, latest / earliest output
-     - 5.7721 / 5.1512
-     - 5.7701 / 5.1515
+     - 5.2571 / 4.7015
+     - 5.2544 / 4.7051
    * - ``ahb_wdata[31]``, setup / hold
-     - -1.8601 / 2.7132
-     - -1.8601 / 2.7132
+     - -2.0415 / 2.8355
+     - -2.0415 / 2.8355
    * - ``ahb_rdata[31]``, latest / earliest output
-     - 5.5674 / 5.0200
-     - 5.5639 / 5.0206
+     - 5.6774 / 5.0123
+     - 5.6736 / 5.0162
    * - ``rst_n``, setup
-     - -0.9395
-     - -0.9395
+     - -0.3597
+     - -0.3596
    * - ``hresetn``, setup
-     - -1.8651
-     - -1.8651
+     - -1.8772
+     - -1.8772
 
-These figures are ``func10g``. Paths into and out of the memories rest on
-their typical-only view with a 10% derate, so the figures that cross a memory
+These figures are ``func10g``. Against the views of release 1.2.1 (r32) the
+clock arcs moved with the clock entry and the trees built behind it. The
+serializer outputs come 0.22 ns sooner (``ser_word[0]`` latest 5.5792 ns in
+r32) and ``ser_valid`` 0.52 ns sooner (5.7721 ns). ``dig_sample[0]`` needs
+0.38 ns more setup and 0.17 ns less hold, ``dig_bcr`` 0.98 ns less setup and
+0.79 ns more hold, ``ahb_wdata[31]`` 0.18 ns less setup and 0.12 ns more hold,
+and ``rst_n`` 0.58 ns more setup. ``ahb_rdata[31]`` comes 0.11 ns later. The
+``bc2x_clk`` leg reaches the ``fmt_clk`` registers 0.02 to 0.08 ns sooner
+through the NAND entry than in r32, and the rest of each change comes with the
+placement, trees and repairs of the rebuilt layout. Paths into and out of the memories rest on their
+typical-only view with a 10% derate, so the figures that cross a memory
 are estimates. The models hold the clock-to-output delays without the
 block's 5% cell derate, so the chip must apply 0.95 and 1.05 to the block's
 cells. The models are timed with propagated clocks only, and leave out the
@@ -200,16 +216,14 @@ Resets and rate change
 100 ns, in either order. The rate change is a write of the rate register
 followed by the sequence in the Kingaroy-TPP specification (Rate change). The
 switch was simulated on the routed netlist with SDF delays at ss and ff
-(``make check_switch_timed``): no ``fmt_clk`` high phase shorter than 6.2375
-ns, no low phase shorter than the steady 10.24 Gb/s low phase at the same
-point, frames realigned within four crossings, and no timing-check violation
-but at synchronizer first stages (run r32). Frames were back at most 0.64
-crossings after the write. The switch adds no phase shorter than the steady
-ones, but the steady low phase at 10.24 Gb/s is shorter than the nominal
-6.2375 ns, because the test multiplexer and the switch's OR gate fall slower
-than they rise: 5.740 ns at the switch output and 5.671 to 6.013 ns at the
-sampled registers at ss, 6.025 to 6.119 ns at ff. High phases are 6.462 ns or
-more at ss and 6.356 ns or more at ff. The registers' own pulse-width checks pass.
+(``make check_switch_timed``, run r34): no ``fmt_clk`` phase shorter than the
+steady 10.24 Gb/s phase of its kind at the same point, no steady phase shorter
+than 5.9375 ns, frames realigned within four crossings, and no timing-check
+violation but at synchronizer first stages. Frames were back at most 0.85
+crossings after the write. The steady phases at 10.24 Gb/s at the sampled
+registers are 6.14 to 6.18 ns high and 6.29 to 6.33 ns low at ss, and 6.18 to
+6.20 ns high and 6.28 to 6.30 ns low at ff, so every steady phase lies within
+0.10 ns of the nominal 6.2375 ns. The registers' own pulse-width checks pass.
 
 Scan
 ----
@@ -217,7 +231,9 @@ Scan
 The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
 91 to 621 flops long (8,921 in all), shifted at 20 MHz on ``scan_clk`` with
 ``scan_mode`` and ``scan_en`` high. The switch enable flops are the only flops
-outside the chains. Capture is not a timed mode (constraints document, Scan
+outside the chains. ``scan_mode`` must change only while every clock is low,
+and ``rst_n`` must be asserted after it falls (Kingaroy-TPP specification,
+Clocks). Capture is not a timed mode (constraints document, Scan
 capture).
 
 Power grid

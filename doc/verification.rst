@@ -286,8 +286,10 @@ same figures as with the testbench of release 1.2). On the same RTL the default 
 mutants catches 28 of 30 and 19 of 20 in control logic, and ``--seed 2``
 30 of 30 and 20 of 20 (run t17). With the testbench of release 1.2 the
 default draw caught 27 of 30 and 19 of 20 (run s08); on the RTL of release
-1.1, ``--seed 2`` caught 29 of 30. The table lists each mutant that has
-survived a draw and what answers it.
+1.1, ``--seed 2`` caught 29 of 30. On the RTL of release 1.3, whose clock
+entry changes the draw, the default draw catches 29 of 30 and 19 of 20, and
+coverage stays at 98.49 % and 97.76 % (run s14). The table lists each mutant
+that has survived a draw and what answers it.
 
 .. list-table:: Surviving mutants
    :header-rows: 1

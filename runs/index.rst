@@ -452,3 +452,33 @@ standard-cell area.
      -
      -
      - `Cells of the clock entry <r33_clock_entry.rst>`_
+   * - r34
+     - 1511667
+     - final layout of release 1.3
+     - +0.150 (flow extraction)
+     - 0
+     - +0.077 (``shift``, ff)
+     - 0
+     - 0
+     - 39,830, 666,300
+     - `Layout of release 1.3 <r34_layout.rst>`_
+   * - s13
+     - 93ec78d
+     - whole sign-off run, SIGNOFF FAIL (antenna)
+     - +0.279 (ss)
+     - 0
+     - +0.081 (ff)
+     - 0
+     - 0 (KLayout: none)
+     - 39,830, 666,290 (sign-off)
+     - `Whole sign-off run of build 6 of r34 <s13_signoff.rst>`_
+   * - s14
+     - 1511667
+     - whole sign-off run, SIGNOFF PASS
+     - +0.279 (ss)
+     - 0
+     - +0.081 (ff)
+     - 0
+     - 0 (KLayout: none)
+     - 39,830, 666,300 (sign-off)
+     - `Whole sign-off run of the layout of r34 <s14_signoff.rst>`_
