@@ -482,3 +482,13 @@ standard-cell area.
      - 0 (KLayout: none)
      - 39,830, 666,300 (sign-off)
      - `Whole sign-off run of the layout of r34 <s14_signoff.rst>`_
+   * - s15
+     - db1af8c
+     - release run, ``make signoff`` from a clean checkout
+     - +0.279 (ss)
+     - 0
+     - +0.081 (ff)
+     - 0
+     - 0 (KLayout: none)
+     - 39,830, 666,300 (sign-off)
+     - `Release run of 1.3 from a clean checkout <s15_release.rst>`_
