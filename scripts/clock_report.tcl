@@ -226,6 +226,12 @@ proc clock_input {cell edge} {
   return $next
 }
 
+# inverters, and the NAND and NOR gates of the clock entry with their other
+# input held
+proc inverts {master} {
+  return [regexp {__(clk)?(inv|nand|nor)} $master]
+}
+
 proc other_edge {edge} {
   return [expr {$edge eq "rise" ? "fall" : "rise"}]
 }
@@ -247,7 +253,7 @@ proc clock_stages {pin} {
     set master [get_property [get_lib_cells -of_objects $cell] name]
     set rows [linsert $rows 0 [list [stage_kind $name $master] $name $master \
       [arrival $driver rise] [arrival $driver fall] $edge]]
-    if {[regexp {__(clk)?(inv|nand|nor)} $master]} {
+    if {[inverts $master]} {
       set edge [other_edge $edge]
     }
     set current [clock_input $cell $edge]
@@ -317,7 +323,7 @@ proc pad_sum {pin clock} {
     set cell [get_cells -of_objects $driver]
     set master [get_property [get_lib_cells -of_objects $cell] name]
     set input_edge $edge
-    if {[regexp {__(clk)?(inv|nand|nor)} $master]} {
+    if {[inverts $master]} {
       set input_edge [other_edge $edge]
     }
     set input [clock_input $cell $input_edge]
