@@ -154,8 +154,8 @@ The NAND pair is chosen for the multiplexers and the switch. A ``nand2`` falls
 through two NMOS devices in series and rises through one PMOS device, so its
 rise and fall are close, and the second NAND of each pair takes back what the
 first leaves. The multiplexer's output NAND and the switch's output NAND
-(``nand2_8``) drive the trunks directly, so the lead inverter goes and every
-clock keeps its number of stages from the port to the trunk. The entry is
+(``nand2_8``) drive the trunks directly, without the inverter of 1.2.1, so
+every clock keeps its number of stages from the port to the trunk. The entry is
 also 0.15 to 0.51 ns faster at ss on every clock but ``hclk``, whose delay
 stays at 0.31 ns. The residue is under 0.03 ns at both
 corners on every clock and in ``shift``, which leaves 0.18 ns under the limit
