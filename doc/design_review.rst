@@ -321,3 +321,118 @@ runs of the kit's cell netlists at ss and zero-delay runs of the old and new
        it.
      - clock report, skew of the ``bc_clk`` domain and at the output
        registers in ``func10g``
+
+Review of the tower mask
+------------------------
+
+Release 1.4 adds the ``TOWER_MASK`` register as an ECO on the layout of 1.3
+(Kingaroy-TPP tower mask ECO). The change request was reviewed by one reader,
+before the patch, with the change request, the specification and the
+interface document alone. A write was completed in each slot of the frame and
+at the edge of slot 4, during a rate change, and with ``rst_n`` or ``hresetn``
+alone asserted in the middle of it; every tower was masked; a tower was
+unmasked between a crossing and its peak decision; the register was read
+after an ERROR transfer; and the three places for the mask bits were set
+against the slack of the layout of r34 at ss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The request says that each crossing's e(n) uses one mask value, but
+       not whether per tower or per crossing. The ET registers of pairs A0,
+       A1, B0 and B1 load at the edges of slots 4, 0, 1 and 2, so a write
+       completed at the edge of slot 4 or slot 1 gives towers 4i and 4i+1
+       of one crossing the old mask and towers 4i+2 and 4i+3 the new one.
+       Per crossing the rule fails in two of five slots, which the ``hclk``
+       phase picks.
+     - serious
+     - The rule is stated per pair of towers, as the interface's rule for
+       every register allows (interface, Requests that meet, and
+       specification, Gain and noise cut, which gives the edge of each
+       pair). Every output of one tower's crossing comes from one value.
+     - ``tower_mask``: mask changes under traffic in random slots, each
+       tower's switch crossing checked in order, 425 frames checked while a
+       change was open
+   * - M2
+     - Masking a tower between crossings n and n+1 of a rising pulse gives
+       E(n) = e(n) although neither mask value alone gives a peak there;
+       unmasking a steady tower gives one peak at its first crossing.
+     - minor
+     - Defined and written down (specification, Peak finder; interface,
+       Requests that meet): a masked crossing counts as e = 0 for its
+       neighbours. It is the behaviour of a gain step to 0 today.
+     - ``tower_mask``: at least one peak made by clearing the mask between a
+       crossing and its peak decision (77 in the run of ``lock`` then
+       ``tower_mask``)
+   * - M3
+     - A ``TOWER_MASK`` write during a rate change: the first frames at the
+       new rate may carry the old mask.
+     - none found
+     - The mask acts before E(n) and the rate only at the output stage, so
+       ET7, sums and hits come from one E(n) at both rates.
+     - ``tower_mask`` writes at 5.12 Gb/s; rate change tests unchanged
+   * - M4
+     - ``rst_n`` alone in the middle of a write: ERROR or OKAY by the
+       interface's rule, and the register reads 0 afterwards in both cases,
+       so a noisy tower is unmasked from the first valid crossing.
+     - none found
+     - Written down: after ``rst_n`` no tower is masked (interface, Resets at
+       the interface); software writes the mask again.
+     - ``tower_mask``: reset value after ``rst_n``; ``ahb_resets`` and
+       ``random_resets`` with the new register in the map
+   * - M5
+     - ``hresetn`` alone in the middle of a write: the transfer is abandoned,
+       and the register must hold the whole old or the whole new value.
+     - none found
+     - All 24 bits load at one core edge from the held write data.
+     - ``tower_mask``: kept through ``hresetn`` alone
+   * - M6
+     - 0x0028 answered ERROR in 1.3 and must now be decoded, while 0x002C to
+       0x003C stay unmapped; a partial decode could alias it with ``GAIN``\ 10
+       or filled-bucket mask word 10.
+     - minor
+     - The decode takes 0x0028 in; the decode-to-error path had +3.880 ns.
+       The filled-bucket mask keeps that name in the documents, so that the
+       two masks are not confused.
+     - ``tower_mask`` read-back; the bench's unmapped addresses start at
+       0x002C
+   * - M7
+     - Bits above 23 written as 1.
+     - none found
+     - They read 0 and ignore writes.
+     - ``tower_mask``: 0xFFFFFFFF reads 0x00FFFFFF
+   * - M8
+     - Mask bits in each lane beside its gain multiplier: the gain path has
+       +0.21 to +0.57 ns at ss, the bank would need write data and read-back
+       across 4.5 mm, and a copy loaded from the configuration block would
+       take effect one edge late.
+     - serious if chosen
+     - Not chosen.
+     - none
+   * - M9
+     - Mask bits in the configuration block with the read-back in the
+       register read multiplexer: the read path from the address register to
+       ``hs_rdata`` has +0.242 ns at ss, and one more term there cost up to
+       1.3 ns in a trial ECO (run e00, placement estimates).
+     - serious
+     - The bits stay in the configuration block, wired to the noise cut of
+       each lane as ``NOISE`` is (+1.35 ns to the farthest lane). The
+       read-back goes through a register of its own, ``mask_read``, loaded
+       with the read data and joined after ``hs_rdata``, so that the read
+       path keeps its timing.
+     - setup at sign-off on the ECO's layout; equivalence with the patched
+       RTL
+   * - M10
+     - The 48 new flops outside the scan chains would break the statement
+       that the two switch enables are the only unscanned flops.
+     - minor
+     - The ECO's scan stage stitches them into the chain of the nearest
+       register on the same clock.
+     - scan shift check on the ECO's netlist

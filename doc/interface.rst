@@ -225,13 +225,18 @@ Address map
      - read
      - 0
      - bit 0 ``locked``, bit 1 ``running``, bit 2 refresh ``busy``
+   * - 0x0028
+     - ``TOWER_MASK``
+     - read, write
+     - 0
+     - bit t masks tower t, t = 0 to 23 (release 1.4, by ECO)
    * - 0x0040 + 4t, t = 0 to 23
      - ``GAIN``\ t
      - read, write
      - 0
      - bits 7:0 gain of tower t
    * - 0x1000 + 4w, w = 0 to 1023
-     - mask
+     - filled-bucket mask
      - read, write
      - none
      - bits 7:0 mask word w
@@ -247,9 +252,17 @@ Address map
      - word w
 
 Register fields that are not listed read as 0 and ignore writes. A register
-write takes effect at the core edge that completes it. Frames of crossings
-that were in the pipeline then may be computed partly with the old and partly
-with the new value.
+write takes effect at the core edge that completes it: the register holds the
+new value from that edge, and a register that loads at the same edge still
+uses the old one. Frames of crossings that were in the pipeline then may be
+computed partly with the old and partly with the new value.
+
+While bit t of ``TOWER_MASK`` is 1, e(n) of tower t is 0, as if below the
+noise threshold (Kingaroy-TPP specification, Gain and noise cut). Its
+peak-assigned ET, its ET7, its part of the lane sum and its hit bit are then 0,
+and its filter, pedestal subtraction and running average go on, so that
+unmasking needs no new pedestals. ``TOWER_MASK`` was added in release 1.4 as an
+ECO on the layout of 1.3 (Kingaroy-TPP tower mask ECO).
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -271,7 +284,17 @@ Requests that meet
    * - AHB write to a pedestal word that a subtraction reads in the same frame
      - The write lands at the edge of slot 4; subtraction reads in slots 0 to 3 of
        that frame see the old value, later frames the new one.
-   * - AHB write to the mask word that the train position reads
+   * - Write to ``TOWER_MASK`` while crossings are in the pipeline
+     - Each pair of towers uses the new value from the first load of its ET
+       register after the completing edge (Kingaroy-TPP specification, Gain
+       and noise cut), so one crossing can have towers 4i and 4i+1 computed
+       with the old mask and towers 4i+2 and 4i+3 with the new one. Every
+       output of one tower's crossing comes from one mask value.
+   * - Masking or unmasking a tower between a crossing and its peak decision
+     - The masked crossing counts as e = 0 in the peak test of its neighbours,
+       so the last crossing before a mask is set, or the first after it is
+       cleared, can be assigned a peak that neither mask value alone gives.
+   * - AHB write to the filled-bucket mask word that the train position reads
      - The write lands at the edge of slot 4; reads at the edges of slots 1 and 3
        of the next frame see the new value.
    * - Write to ``CONTROL.rate``
@@ -320,4 +343,4 @@ Resets at the interface
      - low
 
 After ``rst_n`` the configuration registers hold their reset values, so updates
-are disabled and the rate is 10.24 Gb/s. The tables keep their contents.
+are disabled, the rate is 10.24 Gb/s and no tower is masked. The tables keep their contents.

@@ -262,11 +262,19 @@ Pedestal subtraction
 
 Gain and noise cut
   e(n) = clamp((d(n) x g) >> 6, 0, 1023), with g the tower's unsigned 8-bit
-  gain. If e(n) is below the 10-bit noise threshold, e(n) = 0.
+  gain. If e(n) is below the 10-bit noise threshold, or bit t of
+  ``TOWER_MASK`` is 1, e(n) = 0. The mask acts on nothing else: the filter,
+  the pedestal subtraction and the running average of a masked tower go on.
+  The mask is applied as the ET register of the pair loads, at the edge of
+  slot 4 for pair A0 of the frame after the crossing's capture, and at the
+  edges of slots 0, 1 and 2 of the frame after that for A1, B0 and B1, with
+  the value that ``TOWER_MASK`` holds before that edge. ``TOWER_MASK`` was
+  added in release 1.4 by ECO.
 
 Peak finder
   The peak-assigned ET of crossing n is E(n) = e(n) if e(n) > e(n-1) and
-  e(n) >= e(n+1), and 0 otherwise. It is known once crossing n+1 has been
+  e(n) >= e(n+1), and 0 otherwise. A masked crossing counts as e = 0 in the
+  test of its neighbours. It is known once crossing n+1 has been
   processed. Its state has no reset. It is defined in the running state,
   since the crossings before the first valid one have been processed.
 
