@@ -328,12 +328,22 @@ check:
 # of the worst
 SIGNOFF_OWN_CHECKS = clocks check_floorplan "checks CHECK_STAGE=final" "-j4 check_layout" \
   check_switch_timed "views views_compare" targets
+# then the tower mask ECO on the release's routed database, its own
+# configuration and the same checks on its layout
+ECO_OWN_CHECKS = eco_frozen_check eco_clocks eco_timing eco_checks eco_check_layout eco_check_switch_timed \
+  eco_views eco_views_diff eco_targets
 signoff: gds
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j 8 || status=1; \
 	for target in $(SIGNOFF_OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: make $$target failed"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory eco_layout || { echo "signoff: make eco_layout failed"; exit 1; }; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 || status=1; \
+	for target in $(ECO_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: make $$target failed"; status=1; }; \
 	done; exit $$status
 
 .PHONY: check signoff
 include flow/layout_checks.mk
 include flow/views.mk
+include eco/eco.mk

@@ -1,0 +1,486 @@
+#!/usr/bin/env python3
+"""Takes the input cones of named registers from a resynthesized netlist into
+a routed database, as a list of edits for the ECO's import stage.
+
+A gate of a new cone whose function, back to registers, ports and macros,
+is that of a net of the released layout's netlist is taken from the layout:
+random values of the leaves propose the pair and an SMT solver proves it.
+Every other gate, and every register that the layout lacks, is added.
+
+usage: eco_cones.py --old LAYOUT.v --new NEW.v --def RELEASED.def --liberty LIB..
+                    --registers PATTERN.. --prefix NAME --out EDITS.tsv"""
+import argparse
+import hashlib
+import re
+import subprocess
+import sys
+
+sys.setrecursionlimit(1000000)
+
+
+def to_prefix(expression):
+    """A Liberty function (with ~ & ^ | and parentheses) as an SMT-LIB term
+    whose free names are the cell's pins."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[~&|^()]", expression)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def unary():
+        token = take()
+        if token == "~":
+            return f"(not {unary()})"
+        if token == "(":
+            term = either()
+            if take() != ")":
+                raise SystemExit(f"eco_cones: unbalanced function {expression}")
+            return term
+        return "{" + token + "}"
+
+    def chain(operator, name, lower):
+        terms = [lower()]
+        while peek() == operator:
+            take()
+            terms.append(lower())
+        return terms[0] if len(terms) == 1 else f"({name} {' '.join(terms)})"
+
+    def both():
+        terms = [unary()]
+        while peek() not in (None, ")", "|", "^"):
+            if peek() == "&":
+                take()
+            terms.append(unary())
+        return terms[0] if len(terms) == 1 else f"(and {' '.join(terms)})"
+
+    def differ():
+        return chain("^", "xor", both)
+
+    def either():
+        return chain("|", "or", differ)
+
+    return either()
+
+
+def read_liberty(paths):
+    """Pin directions of each cell, and the cells that store state."""
+    pins = {}
+    functions = {}
+    formulas = {}
+    storing = set()
+    for path in paths:
+        cell = None
+        pin = None
+        depth = 0
+        cell_depth = 0
+        for line in open(path):
+            match = re.match(r'\s*cell\s*\(\s*"?([\w]+)"?\s*\)', line)
+            if match:
+                cell = match.group(1)
+                pins.setdefault(cell, {})
+                cell_depth = depth
+            match = re.match(r'\s*(?:pin|bus)\s*\(\s*"?([\w\[\]]+)"?\s*\)', line)
+            if match and cell:
+                pin = match.group(1)
+            match = re.match(r'\s*direction\s*:\s*"?(\w+)"?', line)
+            if match and cell and pin:
+                pins[cell][pin] = match.group(1)
+            match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+            if match and cell and pin:
+                expression = match.group(1).replace("!", "~").replace("+", "|").replace("*", "&")
+                functions.setdefault(cell, {})[pin] = compile(expression, f"{cell}/{pin}", "eval")
+                try:
+                    formulas.setdefault(cell, {})[pin] = to_prefix(expression)
+                except (IndexError, SystemExit):
+                    pass
+            if cell and re.match(r'\s*(ff|latch|statetable|clock_gating_integrated_cell|memory)\b', line):
+                storing.add(cell)
+            depth += line.count("{") - line.count("}")
+            if cell and depth <= cell_depth:
+                cell = None
+                pin = None
+    return pins, functions, formulas, storing
+
+
+class Netlist:
+    def __init__(self, path, pins):
+        text = open(path).read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        self.cells = {}
+        self.ports = {}
+        self.driver = {}
+        self.loads = {}
+        for match in re.finditer(r"^\s*(input|output)\s+(\[\d+:\d+\]\s+)?([\w$]+)\s*;", text, flags=re.M):
+            direction, width, name = match.groups()
+            if width:
+                high, low = [int(v) for v in re.findall(r"\d+", width)]
+                for bit in range(min(high, low), max(high, low) + 1):
+                    self.ports[f"{name}[{bit}]"] = direction
+            else:
+                self.ports[name] = direction
+        # module body: assignments and cells
+        self.alias = {}
+        for match in re.finditer(r"^\s*assign\s+(\S+(?:\s*\])?)\s*=\s*(\S+(?:\s*\])?)\s*;", text, flags=re.M):
+            self.alias[self.net_name(match.group(1))] = self.net_name(match.group(2))
+        cell_re = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.M | re.S)
+        for match in cell_re.finditer(text):
+            ref, name, body = match.groups()
+            name = name[1:] if name.startswith("\\") else name
+            connections = {}
+            for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+(?:\s*\[\d+\])?)\s*\)", body):
+                connections[pin] = self.net_name(net)
+            if ref not in pins:
+                raise SystemExit(f"eco_cones: no Liberty cell {ref} (instance {name} of {path})")
+            self.cells[name] = (ref, connections)
+            for pin, net in connections.items():
+                direction = pins[ref].get(pin)
+                if direction is None:
+                    raise SystemExit(f"eco_cones: no pin {pin} on {ref} ({name} of {path})")
+                if direction == "output":
+                    if net in self.driver:
+                        raise SystemExit(f"eco_cones: net {net} of {path} has two drivers")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    @staticmethod
+    def net_name(net):
+        net = net.strip()
+        if net.startswith("\\"):
+            net = net[1:].strip()
+        return re.sub(r"\s+", "", net)
+
+    def resolve(self, net):
+        seen = set()
+        while net in self.alias and net not in seen:
+            seen.add(net)
+            net = self.alias[net]
+        return net
+
+
+def is_buffer(ref):
+    """Buffers and delay cells pass the function of their input on."""
+    return re.match(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$", ref) is not None
+
+
+class Simulation:
+    """Values of every net under random values of the leaves: register and
+    macro outputs, ports and constants. A leaf of the same name takes the same
+    value in both netlists, so nets of equal value are taken as equal."""
+
+    def __init__(self, netlist, pins, functions, storing, width, seed):
+        self.netlist = netlist
+        self.pins = pins
+        self.functions = functions
+        self.storing = storing
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.seed = seed
+        self.values = {}
+
+    def leaf(self, key):
+        digest = hashlib.sha256(f"{self.seed}:{key}".encode()).digest()
+        value = 0
+        counter = 0
+        while value.bit_length() < self.width:
+            value = (value << 256) | int.from_bytes(hashlib.sha256(digest + bytes([counter])).digest(), "big")
+            counter += 1
+        return value & self.mask
+
+    def is_leaf_cell(self, ref):
+        return ref in self.storing or ref.startswith("sky130_sram")
+
+    def value(self, net):
+        net = self.netlist.resolve(net)
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'h0"):
+                self.values[current] = 0
+            elif current in ("1'b1", "1'h1"):
+                self.values[current] = self.mask
+            elif current not in self.netlist.driver:
+                self.values[current] = self.leaf(("port", current))
+            else:
+                name, pin = self.netlist.driver[current]
+                ref, connections = self.netlist.cells[name]
+                if self.is_leaf_cell(ref):
+                    self.values[current] = self.leaf(("register", name, pin))
+                else:
+                    inputs = {p: self.netlist.resolve(n) for p, n in connections.items()
+                              if self.pins[ref].get(p) == "input"}
+                    waiting = [n for n in inputs.values() if n not in self.values]
+                    if waiting:
+                        stack.extend(waiting)
+                        continue
+                    environment = {p: self.values[n] for p, n in inputs.items()}
+                    for other in re.findall(r"[A-Z]\w*", " ".join(self.pins[ref])):
+                        environment.setdefault(other, 0)
+                    self.values[current] = eval(self.functions[ref][pin], {}, environment) & self.mask
+            stack.pop()
+        return self.values[net]
+
+
+class Prover:
+    """Proves two nets, one of each netlist, equal for every value of their
+    leaves, with an SMT solver. Anything but a proof counts as different."""
+
+    def __init__(self, netlists, pins, formulas, storing, solver, timeout_s):
+        self.netlists = netlists
+        self.pins = pins
+        self.formulas = formulas
+        self.storing = storing
+        self.solver = solver
+        self.timeout_s = timeout_s
+        self.proved = 0
+        self.refuted = 0
+        self.undecided = 0
+
+    def cone(self, tag, net, lines, leaves, done):
+        netlist = self.netlists[tag]
+        stack = [netlist.resolve(net)]
+        while stack:
+            current = stack[-1]
+            key = f"|{tag}:{current}|"
+            if key in done:
+                stack.pop()
+                continue
+            if current in ("1'b0", "1'h0", "1'b1", "1'h1"):
+                done[key] = "true" if current.endswith("1") else "false"
+                stack.pop()
+                continue
+            if current not in netlist.driver:
+                leaf = f"|port:{current}|"
+                leaves.add(leaf)
+                done[key] = leaf
+                stack.pop()
+                continue
+            name, pin = netlist.driver[current]
+            ref, connections = netlist.cells[name]
+            if ref in self.storing or ref.startswith("sky130_sram"):
+                leaf = f"|register:{name}/{pin}|"
+                leaves.add(leaf)
+                done[key] = leaf
+                stack.pop()
+                continue
+            inputs = {p: netlist.resolve(n) for p, n in connections.items() if self.pins[ref].get(p) == "input"}
+            waiting = [n for n in inputs.values() if f"|{tag}:{n}|" not in done]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            term = re.sub(r"\{(\w+)\}", lambda m: done[f"|{tag}:{inputs[m.group(1)]}|"] if m.group(1) in inputs else "false",
+                          self.formulas[ref][pin])
+            lines.append(f"(define-fun {key} () Bool {term})")
+            done[key] = key
+            stack.pop()
+        return done[f"|{tag}:{netlist.resolve(net)}|"]
+
+    def equal(self, net_a, tag_a, net_b, tag_b, inverted=False):
+        lines = []
+        leaves = set()
+        done = {}
+        term_a = self.cone(tag_a, net_a, lines, leaves, done)
+        term_b = self.cone(tag_b, net_b, lines, leaves, done)
+        text = "".join(f"(declare-const {leaf} Bool)\n" for leaf in sorted(leaves))
+        if inverted:
+            term_b = f"(not {term_b})"
+        text += "\n".join(lines) + f"\n(assert (not (= {term_a} {term_b})))\n(check-sat)\n"
+        try:
+            result = subprocess.run([self.solver, "-in", "-smt2", f"-T:{self.timeout_s}"], input=text,
+                                    capture_output=True, text=True, timeout=self.timeout_s + 10).stdout.strip()
+        except subprocess.TimeoutExpired:
+            result = "timeout"
+        if result == "unsat":
+            self.proved += 1
+            return True
+        if result == "sat":
+            self.refuted += 1
+        else:
+            self.undecided += 1
+        return False
+
+
+def matches(name, patterns):
+    """Names with * as the only wildcard, so that brackets stand for themselves."""
+    return any(re.fullmatch(re.escape(p).replace(r"\*", ".*"), name) for p in patterns)
+
+
+def def_instances(path):
+    names = set()
+    inside = False
+    for line in open(path):
+        if line.startswith("COMPONENTS"):
+            inside = True
+            continue
+        if line.startswith("END COMPONENTS"):
+            break
+        if inside:
+            match = re.match(r"\s*-\s+(\S+)\s", line)
+            if match:
+                names.add(match.group(1).replace("\\", ""))
+    return names
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True)
+    parser.add_argument("--new", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--registers", nargs="+", required=True)
+    parser.add_argument("--prefix", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--patterns", type=int, default=4096)
+    parser.add_argument("--solver", default="z3")
+    parser.add_argument("--solver-timeout", type=int, default=60)
+    args = parser.parse_args()
+
+    pins, functions, formulas, storing = read_liberty(args.liberty)
+    old = Netlist(args.old, pins)
+    new = Netlist(args.new, pins)
+    placed = def_instances(args.def_file)
+    old_values = Simulation(old, pins, functions, storing, args.patterns, 1)
+    prover = Prover({"old": old, "new": new}, pins, formulas, storing, args.solver, args.solver_timeout)
+    new_values = Simulation(new, pins, functions, storing, args.patterns, 1)
+
+    # nets of the released layout by value; equal values make a candidate,
+    # which the solver then proves or refutes
+    released = {}
+    for name, (ref, connections) in sorted(old.cells.items()):
+        if ref in storing or ref.startswith("sky130_sram") or ref.startswith("sky130_fd_sc_hd__conb") or is_buffer(ref):
+            continue
+        if name not in placed:
+            continue
+        for pin, net in sorted(connections.items()):
+            if pins[ref].get(pin) != "output":
+                continue
+            candidates = released.setdefault(old_values.value(net), [])
+            if len(candidates) < 4:
+                candidates.append((name, pin, net))
+
+    # registers named for the change
+    targets = []
+    for name, (ref, connections) in sorted(new.cells.items()):
+        if ref in storing and matches(name, args.registers):
+            targets.append(name)
+    unmatched = [p for p in args.registers if not any(matches(t, [p]) for t in targets)]
+    if unmatched:
+        raise SystemExit(f"eco_cones: no register of the new netlist matches {unmatched}")
+
+    edits = []
+    proved = {}
+    taken = {}
+    added = {}
+    counter = [0]
+    changed = []
+    unchanged = []
+
+    def source(net):
+        """Where the database finds the function of a net of the new netlist."""
+        net = new.resolve(net)
+        if net in ("1'b0", "1'h0"):
+            return ("const", "0")
+        if net in ("1'b1", "1'h1"):
+            return ("const", "1")
+        if net not in new.driver:
+            if net not in new.ports:
+                raise SystemExit(f"eco_cones: net {net} of the new netlist has no driver")
+            return ("port", net)
+        name, pin = new.driver[net]
+        ref, connections = new.cells[name]
+        if is_buffer(ref):
+            return source(connections["A"])
+        if ref.startswith("sky130_fd_sc_hd__conb"):
+            return ("const", "1" if pin == "HI" else "0")
+        if ref in storing or ref.startswith("sky130_sram"):
+            if name not in old.cells and not matches(name, args.registers):
+                raise SystemExit(f"eco_cones: register {name} is new but not named for the change")
+            if name in old.cells and name not in placed:
+                raise SystemExit(f"eco_cones: register {name} is not in the released layout")
+            return ("pin", name, pin)
+        if net in proved:
+            return proved[net]
+        value = new_values.value(net)
+        for old_name, old_pin, old_net in released.get(value, []):
+            if prover.equal(net, "new", old_net, "old"):
+                taken[(old_name, old_pin)] = True
+                proved[net] = ("pin", old_name, old_pin)
+                return proved[net]
+        # the complement of a net of the layout costs one inverter
+        for old_name, old_pin, old_net in released.get(value ^ new_values.mask, []):
+            if prover.equal(net, "new", old_net, "old", inverted=True):
+                taken[(old_name, old_pin)] = True
+                counter[0] += 1
+                instance = f"{args.prefix}_{counter[0]}"
+                edits.append(["cell", instance, "sky130_fd_sc_hd__inv_1", "complement of " + old_name])
+                edits.append(["connect", instance, "A", "pin", old_name, old_pin])
+                added[net] = (instance, "Y")
+                proved[net] = ("pin", instance, "Y")
+                return proved[net]
+        if net not in added:
+            counter[0] += 1
+            instance = f"{args.prefix}_{counter[0]}"
+            added[net] = (instance, pin)
+            inputs = []
+            for input_pin, input_net in sorted(connections.items()):
+                if pins[ref].get(input_pin) == "input":
+                    inputs.append((input_pin, source(input_net)))
+            edits.append(["cell", instance, ref, name])
+            for input_pin, origin in inputs:
+                edits.append(["connect", instance, input_pin] + list(origin))
+        return ("pin",) + added[net]
+
+    def clock_peers(name, connections):
+        """Registers of the layout on the same clock and gate in the new
+        netlist, in the same unit where there are any."""
+        clock = new.resolve(connections.get("CLK", ""))
+        peers = sorted(load for load, pin in new.loads.get(clock, [])
+                       if pin == "CLK" and load != name and load in old.cells and load in placed)
+        if not peers:
+            raise SystemExit(f"eco_cones: no register of the released layout shares the clock of {name}")
+        unit = name.split(".")[0]
+        same_unit = [p for p in peers if p.split(".")[0] == unit]
+        return same_unit or peers
+
+    for name in targets:
+        ref, connections = new.cells[name]
+        data_pins = sorted(p for p in connections if pins[ref].get(p) == "input" and p not in ("CLK", "GATE", "GATE_N", "CLK_N"))
+        if name in old.cells:
+            old_ref, old_connections = old.cells[name]
+            same = all(p in old_connections and
+                       old_values.value(old_connections[p]) == new_values.value(connections[p]) and
+                       prover.equal(connections[p], "new", old_connections[p], "old")
+                       for p in data_pins)
+            if same:
+                unchanged.append(name)
+                continue
+            changed.append(name)
+            for pin in data_pins:
+                edits.append(["data", name, pin] + list(source(connections[pin])))
+        else:
+            edits.append(["register", name, ref])
+            for pin in data_pins:
+                edits.append(["data", name, pin] + list(source(connections[pin])))
+            edits.append(["clock", name] + clock_peers(name, connections))
+
+    with open(args.out, "w") as out:
+        out.write(f"# generated by scripts/eco_cones.py from {args.new} against {args.old}\n")
+        for edit in edits:
+            out.write("\t".join(edit) + "\n")
+    new_registers = sum(1 for e in edits if e[0] == "register")
+    print(f"eco_cones: {len(targets)} registers named, {new_registers} new, {len(changed)} changed, "
+          f"{len(unchanged)} unchanged; {len(added)} gates added, {len(taken)} taken from the layout; "
+          f"solver: {prover.proved} proved, {prover.refuted} refuted, {prover.undecided} undecided")
+    for name in unchanged:
+        print(f"eco_cones: unchanged {name}")
+
+
+if __name__ == "__main__":
+    main()
