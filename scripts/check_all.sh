@@ -43,6 +43,8 @@ step views make views views_compare
 step views_bad_inputs make views_bad
 step targets_bad_inputs make targets_bad
 step bench_bad_inputs make bench_bad
+step eco_function bash -c "make eco_source && signoff run signoff/kingaroy_tpp_mask.toml -j 8 --only lock,design,bench --out build/check/eco_function"
+step eco_layout make eco_layout eco_frozen_check
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
