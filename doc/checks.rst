@@ -315,6 +315,26 @@ passes only where the check fails for the expected reason.
      - the ``bc2x_clk`` enable flop clocked on the rising edge
      - a ``fmt_clk`` high phase of 1 ns
 
+The ECO's layout
+----------------
+
+The same checks run on the layout of the tower mask ECO (Kingaroy-TPP tower
+mask ECO) through targets of their own, which pass the ECO's files in place of
+the release's and leave the release's build as it is: ``eco_checks``
+(netlist and chains from ``build/eco/eco_final``, equivalence with the
+patched RTL against the patched synthesis's stages, scan shift, reset and
+rate switch), ``eco_clocks``, ``eco_timing``, ``eco_check_layout`` (with the
+router's report of the ECO's route), ``eco_check_switch_timed``,
+``eco_views`` and ``eco_targets``. ``eco_frozen_check`` fails where the
+committed frozen table differs from the one that the layout gives, and
+``eco_views_diff`` (``scripts/views_diff.py``) fails where the ECO's LEF
+differs from the release's or a model loses or gains a pin or arc, unless
+``signoff/pending`` lists it; it was seen to fail on the ECO's LEF before
+that difference was listed, and on a listed key under which nothing fails;
+``eco_frozen_check`` was seen to fail on a copy of the table with one name
+taken out.
+``make signoff`` runs all of them after the ECO's own sign-off run.
+
 What the checks leave out
 -------------------------
 

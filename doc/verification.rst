@@ -415,6 +415,66 @@ random start, as the sign-off run s08 did, and 23 of 270 runs of seeds 1 to
 check of release 1.2.1, all 270 pass, and every seed gives one stimulus
 digest on every build and start (``scripts/bench_seeds.py``, run t17).
 
+Release 1.4: the tower mask
+---------------------------
+
+The testbench of release 1.4 is that of 1.3 with the patch of the tower mask
+ECO (``eco/tower_mask.patch``, Kingaroy-TPP tower mask ECO), which make
+applies to a copy under ``build/eco/src``. ``tb/`` itself stays as it was
+locked.
+
+The reference model holds ``TOWER_MASK`` in its configuration record, with
+the register rules of the interface (bits 23:0, higher bits read 0, cleared
+by ``rst_n``, kept through ``hresetn``). A masked tower's e(n) is 0; filter,
+pedestals and averages are computed as before. Around a mask write the model
+accepts, for each tower, the old or the new value for the crossings from one
+before the write starts to nine after it ends, keeping the order of writes
+(old before new), and it checks each lane's ET7 values, hit bits and sum
+against one choice for every tower before it compares the whole frame. It
+counts the peaks that a mask hid, those shown again after it was cleared, and
+those that a change made between a crossing and its peak decision.
+
+The new directed test ``tower_mask`` reads the reset value, masks each tower
+alone for 16 crossings under a regular pulse on every tower, masks all towers
+and then none, writes the mask 12 times at random at 5.12 Gb/s, starts the
+averages of masked towers from 0 with updates on and requires them to move,
+reads back 0xFFFFFFFF as 0x00FFFFFF and 0xA5123456 as 0x00123456, and checks
+that the value is kept through ``hresetn`` and is 0 after ``rst_n``. It
+passes only if every tower had a peak hidden and shown again, and at least
+one peak was made by clearing the mask between a crossing and its peak
+decision. The sign-off command allows twelve runs, so the test runs in the
+run of ``lock``, after it (``+test=lock +then=tower_mask``): the second test
+starts from a full reset of both domains, a new model and the memories'
+power-up contents, and the run passes only if both do. ``workload`` writes
+the mask four times at random, so that the power figure includes it. The
+random unmapped addresses of ``ahb_resets`` and ``random_resets`` start at
+0x002C, since 0x0028 is now a register, and ``ahb_resets`` reads 0x002C at
+the edge of the map.
+
+Bad inputs, run by hand on copies of the patched RTL: with the mask ignored in
+lane 3 the combined run fails (``tower 12 ET7 127, want 0 (masked)``, and
+towers 12 to 15 with no peak hidden); with bit 23 kept through ``rst_n`` it
+fails ``TOWER_MASK read 0x00800000 after rst_n``. They are not yet cases of
+``make bench_bad``, which runs on the RTL of 1.3.
+
+On the patched RTL all twelve runs pass, coverage reaches 98.51 % of lines
+and 97.83 % of branches, and the default draw of the mutants catches 29 of 30
+and 19 of 20 in control logic, with the same two survivors as on 1.3 (lane 0
+read data selected when the address matches no lane, and the reset lost on
+the pipeline tags of one lane, both in the table above) (run e02). The gate simulation of every run passes on the
+patched synthesis and on the ECO's final netlist (24 of 24, e02). Seeds 1 to
+30 of ``random_resets`` pass on the RTL and on the synthesized and final
+netlists, from all four starts, both for the layout of r34 (270 runs, on the
+builds of s16) and for the ECO's (270 runs, on the builds of e02), each seed
+with one stimulus digest on every build and start
+(``scripts/bench_seeds.py``).
+
+Not checked: the exact crossing at which a write reaches each tower (the
+window above accepts either value; 425 of 963 frames of the combined run
+were checked that way); the case of e(n-1) masked and e(n) not is required
+only by count; the mask is not exercised after the ``rst_n`` check, since the
+gains are then 0.
+
 Limits
 ------
 

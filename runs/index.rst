@@ -492,3 +492,43 @@ standard-cell area.
      - 0 (KLayout: none)
      - 39,830, 666,300 (sign-off)
      - `Release run of 1.3 from a clean checkout <s15_release.rst>`_
+   * - s16
+     - 742613e
+     - whole sign-off run, SIGNOFF PASS
+     - +0.279 (ss)
+     - 0
+     - +0.081 (ff)
+     - 0
+     - 0 (KLayout: none)
+     - 39,830, 666,300 (sign-off)
+     - `Whole sign-off run of the layout of r34 before the ECO <s16_signoff.rst>`_
+   * - e00
+     - 955cc02 (working tree before)
+     - ECO trial, placement, read-back in the read multiplexer
+     - -1.321 (estimate)
+     -
+     -
+     -
+     -
+     - 606 gates and 1,690 repair cells added
+     - `The tower mask ECO <e02_eco.rst>`_
+   * - e01
+     - 955cc02 (working tree before)
+     - ECO, whole sign-off run, SIGNOFF FAIL (49 registers differ)
+     - 
+     -
+     -
+     - 
+     - 0 (KLayout: none)
+     - 965 cells added
+     - `The tower mask ECO <e02_eco.rst>`_
+   * - e02
+     - 955cc02
+     - ECO, whole sign-off run, goals missed and listed
+     - +0.141 (ss)
+     - 0
+     - +0.086 (ff)
+     - 0
+     - 0 (KLayout: none)
+     - 39,767, 674,202 (sign-off); 1,236 added
+     - `The tower mask ECO <e02_eco.rst>`_
