@@ -532,3 +532,13 @@ standard-cell area.
      - 0 (KLayout: none)
      - 39,767, 674,202 (sign-off); 1,236 added
      - `The tower mask ECO <e02_eco.rst>`_
+   * - s17
+     - 5781c93
+     - release run, ``make signoff`` from a clean checkout; 1.3 SIGNOFF PASS, ECO SIGNOFF OPEN (goals)
+     - +0.141 (ss, ECO)
+     - 0
+     - +0.086 (ff, ECO)
+     - 0
+     - 0 (KLayout: none)
+     - 39,767, 674,202 (sign-off, ECO)
+     - `Release run of 1.4 from a clean checkout <s17_release.rst>`_
