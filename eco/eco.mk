@@ -86,11 +86,11 @@ define eco_stage
 $(1): $(ECO)/$(1)/$(DESIGN).odb
 
 $(ECO)/$(1)/inputs.md5: $(2) $(4) FORCE
-	$$(call stamp,$(2) $(6) $(FLOW_SCRIPTS)/load.tcl $(4) $(SRAM_LIBS) $(SRAM_LEFS),$(3))
+	$$(call stamp,$(2) $(6) $(FLOW_SCRIPTS)/load.tcl $(ECO_SCRIPTS)/common.tcl $(4) $(SRAM_LIBS) $(SRAM_LEFS),$(3))
 
 $(ECO)/$(1)/$(DESIGN).odb: $(ECO)/$(1)/inputs.md5
 	@mkdir -p $(ECO)/$(1)
-	$$(call timed,STAGE_DIR=$(ECO)/$(1) STAGE_INPUT=$(2) $(5) $$(call pnr_run,$(6),$(ECO)/$(1)/$(1).log),$(1))
+	$$(call timed,STAGE_DIR=$(ECO)/$(1) STAGE_INPUT=$(2) ECO_SCRIPTS=$(ECO_SCRIPTS) $(5) $$(call pnr_run,$(6),$(ECO)/$(1)/$(1).log),$(1))
 	@tail -n 1 $(ECO)/$(1)/$(1).log
 endef
 

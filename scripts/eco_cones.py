@@ -162,6 +162,11 @@ class Netlist:
         return net
 
 
+def is_leaf(ref, storing):
+    """Registers, latches, clock gates and memories end a cone."""
+    return ref in storing or ref.startswith("sky130_sram")
+
+
 def is_buffer(ref):
     """Buffers and delay cells pass the function of their input on."""
     return re.match(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$", ref) is not None
@@ -191,9 +196,6 @@ class Simulation:
             counter += 1
         return value & self.mask
 
-    def is_leaf_cell(self, ref):
-        return ref in self.storing or ref.startswith("sky130_sram")
-
     def value(self, net):
         net = self.netlist.resolve(net)
         stack = [net]
@@ -211,7 +213,7 @@ class Simulation:
             else:
                 name, pin = self.netlist.driver[current]
                 ref, connections = self.netlist.cells[name]
-                if self.is_leaf_cell(ref):
+                if is_leaf(ref, self.storing):
                     self.values[current] = self.leaf(("register", name, pin))
                 else:
                     inputs = {p: self.netlist.resolve(n) for p, n in connections.items()
@@ -264,7 +266,7 @@ class Prover:
                 continue
             name, pin = netlist.driver[current]
             ref, connections = netlist.cells[name]
-            if ref in self.storing or ref.startswith("sky130_sram"):
+            if is_leaf(ref, self.storing):
                 leaf = f"|register:{name}/{pin}|"
                 leaves.add(leaf)
                 done[key] = leaf
@@ -354,7 +356,7 @@ def main():
     # which the solver then proves or refutes
     released = {}
     for name, (ref, connections) in sorted(old.cells.items()):
-        if ref in storing or ref.startswith("sky130_sram") or ref.startswith("sky130_fd_sc_hd__conb") or is_buffer(ref):
+        if is_leaf(ref, storing) or ref.startswith("sky130_fd_sc_hd__conb") or is_buffer(ref):
             continue
         if name not in placed:
             continue
@@ -399,7 +401,7 @@ def main():
             return source(connections["A"])
         if ref.startswith("sky130_fd_sc_hd__conb"):
             return ("const", "1" if pin == "HI" else "0")
-        if ref in storing or ref.startswith("sky130_sram"):
+        if is_leaf(ref, storing):
             if name not in old.cells and not matches(name, args.registers):
                 raise SystemExit(f"eco_cones: register {name} is new but not named for the change")
             if name in old.cells and name not in placed:

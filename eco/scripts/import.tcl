@@ -1,16 +1,11 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(ECO_SCRIPTS)/common.tcl
 
 set edits_file $::env(ECO_EDITS)
 if {![file exists $edits_file]} {
   error "import: edits $edits_file not found"
 }
 set prefix $::env(ECO_PREFIX)
-
-# the database keeps the brackets of a flattened name escaped, as the
-# netlist's escaped names give them
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
-}
 
 proc find_inst {name} {
   set inst [$::block findInst [db_name $name]]
@@ -145,18 +140,7 @@ close $file
 set file [open $::env(STAGE_DIR)/old_nets.rpt w]
 puts $file [join [lsort -unique $old_nets] \n]
 close $file
-foreach name [lsort -unique $old_nets] {
-  lappend touched $name
-}
-set kept {}
-foreach name [lsort -unique $touched] {
-  if {[$block findNet $name] ne "NULL"} {
-    lappend kept $name
-  }
-}
-set file [open $::env(STAGE_DIR)/touched.rpt w]
-puts $file [join $kept \n]
-close $file
+write_nets $::env(STAGE_DIR)/touched.rpt [concat $touched $old_nets]
 set file [open $::env(STAGE_DIR)/added.rpt w]
 puts $file [join [concat $registers $added $tie_names] \n]
 close $file

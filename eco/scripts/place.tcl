@@ -1,17 +1,16 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(ECO_SCRIPTS)/common.tcl
 
 set_placement_padding -masters $::env(PADDED_MASTERS) -left 1 -right 1
 
-set handle [open $::env(ECO_ADDED)]
 set added {}
-foreach name [split [string trim [read $handle]] \n] {
+foreach name [read_names $::env(ECO_ADDED)] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "place: added cell $name not found"
   }
   lappend added $inst
 }
-close $handle
 
 # the fill goes, and comes back after routing
 remove_fillers
@@ -91,23 +90,26 @@ foreach inst $added {
 # only the new cells move: from the start positions, a global placement of
 # the new cells alone against the fixed layout, on the timing of the
 # functional mode, then legal sites
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![info exists pending([$inst getName])]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+proc new_cell {inst} {
+  return [info exists ::pending([$inst getName])]
 }
 if {$::env(ECO_GLOBAL_PLACE)} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![new_cell $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   set ::clock_tree_built 1
   load_timing func10g
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -skip_io
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize {{inst} {new_cell $inst}}
 check_placement -verbose
 
 # a new load of a buffered net takes the copy of the net whose driver lies
@@ -186,9 +188,7 @@ foreach inst $added {
 }
 # the old cones go once every new load has found its net, so that the
 # repeaters of the old wires that now serve new loads stay
-set handle [open $::env(ECO_OLD_NETS)]
-set old_nets [split [string trim [read $handle]] \n]
-close $handle
+set old_nets [read_names $::env(ECO_OLD_NETS)]
 # sweep: gates whose outputs no longer reach any load go, back to registers,
 # macros and ports
 proc has_loads {net} {
@@ -256,15 +256,7 @@ set file [open $::env(STAGE_DIR)/removed.rpt w]
 puts $file [join $removed \n]
 close $file
 
-set kept {}
-foreach name [lsort -unique $touched] {
-  if {[$block findNet $name] ne "NULL"} {
-    lappend kept $name
-  }
-}
-set file [open $::env(STAGE_DIR)/touched.rpt w]
-puts $file [join $kept \n]
-close $file
+write_nets $::env(STAGE_DIR)/touched.rpt $touched
 puts "place: [llength $added] cells placed, $moved_loads loads moved to a nearer copy of their net, [llength $removed] cells removed"
 
 save_stage

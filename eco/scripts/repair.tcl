@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(ECO_SCRIPTS)/common.tcl
 
 set ::clock_tree_built 1
 load_timing $::env(ECO_MODE)
@@ -7,12 +8,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(CLOCK_MAX_ROUTING_LAYER)
 set_placement_padding -masters $::env(PADDED_MASTERS) -left 1 -right 1
 
-foreach report $::env(ECO_ADDED) {
-  set handle [open $report]
-  foreach name [split [string trim [read $handle]] \n] {
-    set added($name) 1
-  }
-  close $handle
+foreach name [read_names $::env(ECO_ADDED)] {
+  set added($name) 1
 }
 
 # new loads far from the driver of a net of the layout, or more than a few of
@@ -29,7 +26,6 @@ foreach net [$block getNets] {
   }
   set driver ""
   set far {}
-  set near 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
@@ -181,9 +177,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set file [open $::env(STAGE_DIR)/touched.rpt w]
-puts $file [join [lsort -unique $touched] \n]
-close $file
+write_nets $::env(STAGE_DIR)/touched.rpt $touched
 set file [open $::env(STAGE_DIR)/added.rpt w]
 puts $file [join [concat $isolation_buffers $repaired] \n]
 close $file

@@ -1,37 +1,18 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(ECO_SCRIPTS)/common.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CLOCK_MIN_ROUTING_LAYER)-$::env(CLOCK_MAX_ROUTING_LAYER)
 set_placement_padding -masters $::env(PADDED_MASTERS) -left 1 -right 1
 
-set touched {}
-foreach report $::env(ECO_TOUCHED) {
-  set handle [open $report]
-  foreach name [split [string trim [read $handle]] \n] {
-    if {$name ne ""} {
-      lappend touched $name
-    }
-  }
-  close $handle
-}
-set touched [lsort -unique $touched]
+set touched [lsort -unique [read_names $::env(ECO_TOUCHED)]]
 
 proc route {} {
   detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) -verbose 1
 }
 
 proc place_changed {} {
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match antenna* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize {{inst} {string match antenna* [$inst getName]}}
 }
 
 # the touched nets lose their wires and are connected again, so that the

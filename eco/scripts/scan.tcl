@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
+source $::env(ECO_SCRIPTS)/common.tcl
 
 set edits_file $::env(ECO_EDITS)
 set leaf_share $::env(ECO_LEAF_SHARE)
@@ -23,10 +24,6 @@ proc join_net {iterm net} {
   $net setDoNotTouch 0
   $iterm connect $net
   $net setDoNotTouch $kept
-}
-
-proc db_name {name} {
-  return [string map {[ \\[ ] \\]} $name]
 }
 
 # new registers and the registers that share their clock and gate
@@ -121,17 +118,7 @@ dict for {source members} $groups {
   }
 }
 set_placement_padding -masters $::env(PADDED_MASTERS) -left 1 -right 1
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize {{inst} {string match "$::env(ECO_PREFIX)_scan_enable_*" [$inst getName]}}
 set file [open $::env(STAGE_DIR)/added.rpt w]
 puts $file [join [lmap buffer $buffers {$buffer getName}] \n]
 close $file
@@ -192,9 +179,7 @@ foreach name $order {
   puts $file "run $name clock [[pin_net [$block findInst $name] CLK] getName] beside [$nearest($name) getName]"
 }
 close $file
-set file [open $::env(STAGE_DIR)/touched.rpt w]
-puts $file [join [lsort -unique $touched] \n]
-close $file
+write_nets $::env(STAGE_DIR)/touched.rpt $touched
 puts "scan: [llength $registers] registers in front of [$anchor getName], on [array size joined] clock leaves and [llength $buffers] scan enable buffers"
 
 save_stage
