@@ -116,7 +116,8 @@ check_switch_bad: $(CHECK_NETLIST)
 	@grep -q 'fmt_clk pulse shorter than' $(SWITCH_BAD)/edge/sim.log
 
 # the testbench fails each broken design of tests/cases/bench/cases.py with
-# its expected message, and passes the same tests on the unchanged RTL
+# its expected message, and passes the same tests on the unchanged RTL, which
+# for the cases of the tower mask ECO is its patched copy
 .PHONY: bench_bad
-bench_bad:
-	python3 tools/bench_cases.py $(CHECKS)/bench_bad --threads $(CHECK_THREADS)
+bench_bad: eco_source
+	python3 tools/bench_cases.py $(CHECKS)/bench_bad --threads $(CHECK_THREADS) --eco-source $(ECO_SRC)
