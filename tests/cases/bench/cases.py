@@ -1,7 +1,9 @@
 """Broken designs that the testbench must fail, each with the message that
 shows which check caught it (make bench_bad). Each edit replaces text that
 must occur exactly once in a copy of the RTL; the testbench is not changed.
-The same tests on the unchanged RTL must pass."""
+The same tests on the unchanged RTL must pass. Cases marked "source": "eco"
+edit the patched copy of the tower mask ECO instead, and its unchanged RTL
+must pass their tests."""
 
 CASES = [
     {
@@ -105,5 +107,41 @@ CASES = [
         )],
         "test": ["+test=forwarding"],
         "expect": "read 0x57f",
+    },
+    {
+        "name": "tower_mask_lane3",
+        "what": "lane 3 ignores its four tower_mask bits",
+        "source": "eco",
+        "edits": [(
+            "rtl/kingaroy_tpp.sv",
+            "      .tower_mask      (tower_mask[4*lane +: 4]),\n",
+            "      .tower_mask      (lane == 3 ? 4'b0 : tower_mask[4*lane +: 4]),\n",
+        )],
+        "test": ["+test=lock", "+then=tower_mask"],
+        "expect": "tower 12: 0 peaks hidden by the mask",
+    },
+    {
+        "name": "tower_mask_bit23_rst",
+        "what": "bit 23 of tower_mask, once written to 1, is kept through rst_n",
+        "source": "eco",
+        "edits": [(
+            "rtl/tpp_config.sv",
+            "      tower_mask <= '0;\n",
+            "      tower_mask <= {tower_mask[TOWERS-1] === 1'b1, {(TOWERS-1){1'b0}}};\n",
+        )],
+        "test": ["+test=lock", "+then=tower_mask"],
+        "expect": "TOWER_MASK read 0x00800000 after rst_n",
+    },
+    {
+        "name": "tower_mask_pairs_swapped",
+        "what": "each pair of a lane takes the other pair's tower_mask bits",
+        "source": "eco",
+        "edits": [(
+            "rtl/tpp_lane.sv",
+            "assign pair_mask = stage_pair[STAGE_ET-1] ? tower_mask[3:2] : tower_mask[1:0];",
+            "assign pair_mask = stage_pair[STAGE_ET-1] ? tower_mask[1:0] : tower_mask[3:2];",
+        )],
+        "test": ["+test=lock", "+then=tower_mask"],
+        "expect": "want 0 (masked)",
     },
 ]
