@@ -194,3 +194,26 @@ $(ECO)/timing/%.rpt: $(ECO_FINAL)/$(DESIGN).odb $(FLOW_SCRIPTS)/timing.tcl $(SDC
 	  $(call pnr_run,$(FLOW_SCRIPTS)/timing.tcl,$(@D)/$*.log) || { tail -3 $(@D)/$*.log; exit 1; }
 	@mv $@.new $@
 	@sed -n '1,/^$$/p' $@
+
+# accounting of the ECO against the released layout: added cells by stage
+# and kind, and the nets whose wiring differs, by cause
+ECO_STAGES_ADDED = import=$(ECO)/eco_import/added.rpt scan=$(ECO)/eco_scan/added.rpt repair=$(ECO)/eco_repair/added.rpt \
+  fix=$(ECO)/eco_fix/added.rpt fix_shift=$(ECO)/eco_fix_shift/added.rpt
+ECO_TOUCHED_ALL = $(foreach s,import place scan repair fix fix_shift,$(ECO)/eco_$(s)/touched.rpt)
+.PHONY: eco_account eco_margins
+eco_account: scripts/eco_account.py
+	@test -f $(ECO_FINAL)/$(DESIGN).def || { echo "error: no ECO layout $(ECO_FINAL)/$(DESIGN).def; run make eco_layout"; exit 1; }
+	python3 scripts/eco_account.py --start $(FLOW)/final/$(DESIGN).def --final $(ECO_FINAL)/$(DESIGN).def \
+	  --touched $(ECO_TOUCHED_ALL) --stages $(ECO_STAGES_ADDED) --out $(ECO)/account.rpt
+
+# the repair's extraction against sign-off's on the nets of the ECO's cells,
+# from the SPEF of a sign-off run of the ECO's configuration
+ECO_SIGNOFF_SPEF ?= build/signoff/kingaroy_tpp_mask/parasitics/ss_100C_1v60.spef
+eco_margins: $(ECO_SCRIPTS)/margins.tcl
+	@test -f $(ECO_FINAL)/$(DESIGN).odb || { echo "error: no ECO layout $(ECO_FINAL)/$(DESIGN).odb; run make eco_layout"; exit 1; }
+	@test -f $(ECO_SIGNOFF_SPEF) || { echo "error: no sign-off SPEF $(ECO_SIGNOFF_SPEF)"; exit 1; }
+	@cat $(foreach s,import scan repair fix fix_shift,$(ECO)/eco_$(s)/added.rpt) > $(ECO)/margins_added.rpt
+	STAGE_INPUT=$(ECO_FINAL)/$(DESIGN).odb ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_ADDED=$(ECO)/margins_added.rpt \
+	  SIGNOFF_SPEF=$(ECO_SIGNOFF_SPEF) MARGINS_REPORT=$(ECO)/margins.rpt ESTIMATE_HOOK=$(ESTIMATE_HOOK) \
+	  $(call pnr_run,$(ECO_SCRIPTS)/margins.tcl,$(ECO)/margins.log) || { tail -3 $(ECO)/margins.log; exit 1; }
+	@cat $(ECO)/margins.rpt
