@@ -334,6 +334,13 @@ that difference was listed, and on a listed key under which nothing fails;
 ``eco_frozen_check`` was seen to fail on a copy of the table with one name
 taken out.
 ``make signoff`` runs all of them after the ECO's own sign-off run.
+Two more targets measure the ECO and judge nothing: ``eco_account``
+(``scripts/eco_account.py``) counts the added cells by stage and kind and
+sorts the nets whose wiring differs from the start into the ECO's own, those
+whose pins changed and neighbours that the router moved, and
+``eco_margins`` compares the last repair's extraction with the SPEF of a
+sign-off run of the ECO's configuration on the nets of its cells. Both fail
+where their inputs are missing.
 
 What the checks leave out
 -------------------------

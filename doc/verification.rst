@@ -404,6 +404,30 @@ or a run without a verdict, fails it. CI runs it.
        at 0
      - ``forwarding``
      - a read of lane 2's averages in band 3
+   * - ``tower_mask_lane3``
+     - lane 3 takes a mask of zero, so its towers are never masked
+       (patched copy of the tower mask ECO)
+     - ``lock`` then ``tower_mask``
+     - ``tower 12: 0 peaks hidden by the mask``
+   * - ``tower_mask_bit23_rst``
+     - bit 23 of ``TOWER_MASK`` keeps a written 1 through ``rst_n`` (patched
+       copy)
+     - ``lock`` then ``tower_mask``
+     - ``TOWER_MASK read 0x00800000 after rst_n``
+   * - ``tower_mask_pairs_swapped``
+     - each pair of a lane takes the mask bits of the other pair (patched
+       copy)
+     - ``lock`` then ``tower_mask``
+     - a masked tower that carries an ET in a frame (``want 0 (masked)``)
+
+The last three cases edit the patched copy of the tower mask ECO
+(``make eco_source``), whose unchanged RTL must pass the same run; a missing
+copy fails them. The case of swapped pairs is caught by the frame check
+alone: its failure text stands in the indented lines under the frame's
+failure, and the end-of-test count of hidden peaks would likely pass, since
+each tower is still hidden by its partner pair's bit. The lane 3 case relies
+on the model printing its first 40 failures; 30 frame failures come before
+the count of hidden peaks in that run.
 
 The read-data check of release 1.2 compared ``ahb_rdata`` at each falling
 ``hclk`` edge with flags that the AHB master clears at the same edge when
@@ -451,11 +475,9 @@ random unmapped addresses of ``ahb_resets`` and ``random_resets`` start at
 0x002C, since 0x0028 is now a register, and ``ahb_resets`` reads 0x002C at
 the edge of the map.
 
-Bad inputs, run by hand on copies of the patched RTL: with the mask ignored in
-lane 3 the combined run fails (``tower 12 ET7 127, want 0 (masked)``, and
-towers 12 to 15 with no peak hidden); with bit 23 kept through ``rst_n`` it
-fails ``TOWER_MASK read 0x00800000 after rst_n``. They are not yet cases of
-``make bench_bad``, which runs on the RTL of 1.3.
+Bad inputs of the patched RTL are cases of ``make bench_bad`` (Bad inputs of
+the testbench): the mask ignored in lane 3, bit 23 kept through ``rst_n``, and
+the pairs taking each other's bits each fail the combined run.
 
 On the patched RTL all twelve runs pass, coverage reaches 98.51 % of lines
 and 97.83 % of branches, and the default draw of the mutants catches 29 of 30
