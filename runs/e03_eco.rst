@@ -98,6 +98,16 @@ tower (proved while building the patches below):
      - ``_28220_`` (``_59499_``)
      - ``_28261_`` (``_59540_``)
 
+The views' model error on the ECO
+---------------------------------
+
+``make views_model_error VIEWS=build/eco/views VIEWS_SOURCE=build/eco/eco_final``
+on e02's hand-off views (1 minute): model minus flat timing of the same layout
+from -0.25 to 0.83 ps on input arcs and from -6.88 to 7.89 ps on output arcs
+over all modes and corners, the same extremes as on 1.3's views (within the
+8 ps of the views' comparison); ``ahb_rdata[0]`` latest at ss, for one, is
+6.039 ns flat and 6.043 ns in the model.
+
 Estimate against sign-off on e02's nets
 ---------------------------------------
 
