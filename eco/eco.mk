@@ -197,8 +197,8 @@ $(ECO)/timing/%.rpt: $(ECO_FINAL)/$(DESIGN).odb $(FLOW_SCRIPTS)/timing.tcl $(SDC
 
 # accounting of the ECO against the released layout: added cells by stage
 # and kind, and the nets whose wiring differs, by cause
-ECO_STAGES_ADDED = import=$(ECO)/eco_import/added.rpt scan=$(ECO)/eco_scan/added.rpt repair=$(ECO)/eco_repair/added.rpt \
-  fix=$(ECO)/eco_fix/added.rpt fix_shift=$(ECO)/eco_fix_shift/added.rpt
+ECO_ADDING_STAGES = import scan repair fix fix_shift
+ECO_STAGES_ADDED = $(foreach s,$(ECO_ADDING_STAGES),$(s)=$(ECO)/eco_$(s)/added.rpt)
 ECO_TOUCHED_ALL = $(foreach s,import place scan repair fix fix_shift,$(ECO)/eco_$(s)/touched.rpt)
 .PHONY: eco_account eco_margins
 eco_account: scripts/eco_account.py
@@ -212,7 +212,7 @@ ECO_SIGNOFF_SPEF ?= build/signoff/kingaroy_tpp_mask/parasitics/ss_100C_1v60.spef
 eco_margins: $(ECO_SCRIPTS)/margins.tcl
 	@test -f $(ECO_FINAL)/$(DESIGN).odb || { echo "error: no ECO layout $(ECO_FINAL)/$(DESIGN).odb; run make eco_layout"; exit 1; }
 	@test -f $(ECO_SIGNOFF_SPEF) || { echo "error: no sign-off SPEF $(ECO_SIGNOFF_SPEF)"; exit 1; }
-	@cat $(foreach s,import scan repair fix fix_shift,$(ECO)/eco_$(s)/added.rpt) > $(ECO)/margins_added.rpt
+	@cat $(foreach s,$(ECO_ADDING_STAGES),$(ECO)/eco_$(s)/added.rpt) > $(ECO)/margins_added.rpt
 	STAGE_INPUT=$(ECO_FINAL)/$(DESIGN).odb ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_ADDED=$(ECO)/margins_added.rpt \
 	  SIGNOFF_SPEF=$(ECO_SIGNOFF_SPEF) MARGINS_REPORT=$(ECO)/margins.rpt ESTIMATE_HOOK=$(ESTIMATE_HOOK) \
 	  $(call pnr_run,$(ECO_SCRIPTS)/margins.tcl,$(ECO)/margins.log) || { tail -3 $(ECO)/margins.log; exit 1; }

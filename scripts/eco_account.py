@@ -62,6 +62,8 @@ def main():
 
     start_cells, start_nets = read_def(args.start)
     final_cells, final_nets = read_def(args.final)
+    if not start_nets or not final_nets:
+        raise SystemExit("eco_account: a DEF without nets")
     filler = re.compile(r"sky130_fd_sc_hd__(fill|decap|tapvpwrvgnd|fakediode|diode)")
     added = {n: v for n, v in final_cells.items() if n not in start_cells and not filler.match(v[0])}
     removed = [n for n, v in start_cells.items() if n not in final_cells and not filler.match(v[0])]
@@ -127,8 +129,6 @@ def main():
     if args.out:
         open(args.out, "w").write(text)
     sys.stdout.write(text)
-    if not start_nets or not final_nets:
-        raise SystemExit("eco_account: a DEF without nets")
 
 
 if __name__ == "__main__":

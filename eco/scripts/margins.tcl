@@ -23,9 +23,6 @@ foreach net [$block getNets] {
   }
 }
 
-proc pin_of {iterm} {
-  return [get_pins -quiet "[string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-}
 
 proc measure {} {
   set slews {}
@@ -35,14 +32,15 @@ proc measure {} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set pin [pin_of $iterm]
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet "[db_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
       if {$pin eq ""} {
         continue
       }
-      dict set slews "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [get_property $pin slew_max]
+      dict set slews $name [get_property $pin slew_max]
     }
   }
-  foreach path [find_timing_paths -through [get_nets -quiet [lmap net $::nets {string map {[ \\[ ] \\]} [$net getName]}]] -group_path_count 2000 -endpoint_path_count 1 -path_delay max] {
+  foreach path [find_timing_paths -through [get_nets -quiet [lmap net $::nets {db_name [$net getName]}]] -group_path_count 2000 -endpoint_path_count 1 -path_delay max] {
     dict set endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
   }
   return [list $slews $endpoints]
