@@ -542,3 +542,53 @@ standard-cell area.
      - 0 (KLayout: none)
      - 39,767, 674,202 (sign-off, ECO)
      - `Release run of 1.4 from a clean checkout <s17_release.rst>`_
+   * - s18
+     - e194b13
+     - whole sign-off run of 1.3's configuration again, SIGNOFF PASS (29)
+     - +0.279 (ss)
+     - 0
+     - +0.081 (ff)
+     - 0
+     - 0 (KLayout: none)
+     - figures as s14
+     - `The size of the tower mask ECO <e03_eco.rst>`_
+   * - e03
+     - 8ab50bf (working tree before, branch eco-held-route)
+     - ECO with patches at the noise cuts and held routing, quick sign-off, not released
+     - -1.471 (ss)
+     - -28.41
+     - +0.083
+     -
+     - not checked
+     - 498 added, 753 nets routed again
+     - `The size of the tower mask ECO <e03_eco.rst>`_
+   * - e04
+     - 8ab50bf (working tree before, branch eco-held-route)
+     - as e03, mask registers placed with their decode; quick sign-off, not released
+     - -0.464 (ss)
+     - -1.70
+     - +0.081
+     -
+     - not checked
+     - 526 added, 805 nets; 115 slew pins over
+     - `The size of the tower mask ECO <e03_eco.rst>`_
+   * - e05
+     - 8ab50bf (working tree before, branch eco-held-route)
+     - as e04, scan enable buffers back; quick sign-off, not released
+     - -0.685 (ss)
+     - -0.72
+     - +0.081
+     -
+     - 209 (sign-off routing: 201 met1 shorts, 8 spacing)
+     - 582 added, 834 nets; 86 slew pins over
+     - `The size of the tower mask ECO <e03_eco.rst>`_
+   * - e06
+     - 8ab50bf (branch eco-held-route)
+     - as e05, markers on new cells release their nets; quick sign-off, not released
+     - -1.386 (ss)
+     - -5.73
+     - +0.081
+     -
+     - 0 (sign-off routing)
+     - 563 added, 1,079 nets; 98 slew pins over, 1 antenna net
+     - `The size of the tower mask ECO <e03_eco.rst>`_
