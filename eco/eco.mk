@@ -22,39 +22,64 @@ ECO_PREFIX = eco_mask
 ECO_LEAF_SHARE = 4
 
 # new registers that one scan enable buffer of their own serves: six on a
-# buf_2 left 0.53 ns of slew at ss (sign-off), which no repair sees on a
-# net that is constant in every mode
-ECO_SCAN_ENABLE_SHARE = 4
-ECO_SCAN_ENABLE_CELL = sky130_fd_sc_hd__buf_4
+# buf_2 left 0.53 ns of slew at ss (sign-off), and six on a buf_4 0.56 ns
+# among the read-back registers (e11), which no repair sees on a net that is
+# constant in every mode; two joined straight to a net of the layout left
+# 0.79 ns on its own loads (e04)
+ECO_SCAN_ENABLE_SHARE = 6
+ECO_SCAN_ENABLE_CELL = sky130_fd_sc_hd__buf_8
+
+# the new registers drive their own unit's loads and a long wire's first
+# repeater, from sites that may lie some way off
+ECO_REGISTER_CELL = sky130_fd_sc_hd__sdfxtp_4
 
 # a new cell starts where its loads weigh this many times its drivers, so
 # that a cone gathers at the register that it feeds
 ECO_LOAD_WEIGHT = 8
 
-# the new cells are placed globally against the fixed layout before legalization
-ECO_GLOBAL_PLACE = 1
+# the mask registers start together in the band between the read
+# multiplexer and lane 1, where 47% of the sites are taken in 120 um windows
+# against 63% at the read multiplexer; from there the wires to the lanes are
+# planned (e06 let the lanes' loads pull them 500 um east, and the write data
+# followed them from the AHB end); the read-back registers follow their loads
+ECO_REGISTER_AT = 1300 620
+ECO_REGISTER_NAMES = u_config.tower_mask*
+
+# a global placement of the new cells against the fixed layout before
+# legalization: off, since it pulled the registers 700 um towards the lanes
+# (e02)
+ECO_GLOBAL_PLACE = 0
+
+# repeaters of the new cells' long wires, one every ECO_REPEATER_UM along
+# the run
+ECO_REPEATER_UM = 800
+ECO_REPEATER_CELL = sky130_fd_sc_hd__buf_16
+
+# a new driver (the registers are sdfxtp_4) takes the first stretch of its
+# long wire itself, up to this length, before the first repeater
+ECO_REPEATER_FIRST_UM = 300
 
 # setup margin of the repair of the new nets, against the placement
 # estimates of the repair, which read one path into a lane's ET register
 # 0.011 ns faster than sign-off; 0.1 cost 230 more cells for 0.02 ns
 ECO_SETUP_MARGIN = 0.05
 
-# the last repairs on extracted wires take the margins of the release's own
-# routed repairs: 0.15 ns of setup, by which this extraction read a path
-# faster than sign-off (r29), and slew to 0.3 ns, since sign-off read the
-# scan enable of the new registers at 1.09 ns where this extraction read it
-# within the limit
-ECO_FIX_SETUP_MARGIN = 0.15
-ECO_FIX_SLEW_MARGIN = 40
+# margins of the last repairs on extracted wires, from this extraction
+# against sign-off's on the nets of the ECO's cells in e02 (make
+# eco_margins): setup read at most 0.028 ns optimistic, and slews over
+# 0.2 ns at most 14% fast
+ECO_FIX_SETUP_MARGIN = 0.03
+ECO_FIX_SLEW_MARGIN = 15
 
 # new loads of a net of the layout are fed through a buffer of their own
 # beside its driver where one lies farther than this, or where there are this
-# many (the new registers' scan enables share a net)
-ECO_ISOLATE_UM = 50
+# many (a decode net that feeds the input gates of many new registers); at
+# 50 um, 8 of 51 such buffers served one load within 100 um (e09)
+ECO_ISOLATE_UM = 100
 ECO_ISOLATE_LOADS = 3
-ECO_ISOLATE_CELL = sky130_fd_sc_hd__buf_2
+ECO_ISOLATE_CELL = sky130_fd_sc_hd__buf_4
 
-.PHONY: eco_source eco_synth eco_import eco_place eco_scan eco_repair eco_route eco_fix eco_fix_shift eco_fix_route eco_fill eco_final eco_gds eco_layout
+.PHONY: eco_source eco_synth eco_import eco_place eco_scan eco_repeat eco_repair eco_route eco_fix eco_fix_shift eco_fix_route eco_fix_limits eco_fix_limits_route eco_fill eco_final eco_gds eco_layout
 
 # patched copy
 eco_source: $(ECO_SRC)/design.json
@@ -106,18 +131,24 @@ $(ECO)/eco_import/edits.tsv: $(ECO_SYNTH_NETLIST) $(FLOW)/final/$(DESIGN).odb $(
 ECO_ENV = ECO_PREFIX=$(ECO_PREFIX)
 ECO_TIMING_ENV = CORNERS="slow fast" ESTIMATE_HOOK=$(ESTIMATE_HOOK) REPAIR_HOOK=$(REPAIR_HOOK)
 
-$(eval $(call eco_stage,eco_import,$(ECO_START),$(ECO_PREFIX),$(ECO)/eco_import/edits.tsv,ECO_EDITS=$(ECO)/eco_import/edits.tsv $(ECO_ENV),$(ECO_SCRIPTS)/import.tcl))
-$(eval $(call eco_stage,eco_place,$(ECO)/eco_import/$(DESIGN).odb,$(PADDED_MASTERS) $(ECO_GLOBAL_PLACE) $(PLACE_DENSITY) $(ECO_LOAD_WEIGHT),$(ECO)/eco_import/added.rpt,ECO_ADDED=$(ECO)/eco_import/added.rpt ECO_OLD_NETS=$(ECO)/eco_import/old_nets.rpt ECO_GLOBAL_PLACE=$(ECO_GLOBAL_PLACE) ECO_LOAD_WEIGHT=$(ECO_LOAD_WEIGHT) $(ECO_ENV),$(ECO_SCRIPTS)/place.tcl))
+$(eval $(call eco_stage,eco_import,$(ECO_START),$(ECO_PREFIX) $(ECO_REGISTER_CELL),$(ECO)/eco_import/edits.tsv,ECO_EDITS=$(ECO)/eco_import/edits.tsv ECO_REGISTER_CELL=$(ECO_REGISTER_CELL) $(ECO_ENV),$(ECO_SCRIPTS)/import.tcl))
+$(eval $(call eco_stage,eco_place,$(ECO)/eco_import/$(DESIGN).odb,$(PADDED_MASTERS) $(ECO_GLOBAL_PLACE) $(PLACE_DENSITY) $(ECO_LOAD_WEIGHT) $(ECO_ISOLATE_LOADS) $(ECO_REGISTER_AT) $(ECO_REGISTER_NAMES),$(ECO)/eco_import/added.rpt $(ECO)/eco_import/edits.tsv,ECO_ADDED=$(ECO)/eco_import/added.rpt ECO_EDITS=$(ECO)/eco_import/edits.tsv ECO_ISOLATE_LOADS=$(ECO_ISOLATE_LOADS) ECO_OLD_NETS=$(ECO)/eco_import/old_nets.rpt ECO_GLOBAL_PLACE=$(ECO_GLOBAL_PLACE) ECO_LOAD_WEIGHT=$(ECO_LOAD_WEIGHT) ECO_REGISTER_AT='$(ECO_REGISTER_AT)' ECO_REGISTER_NAMES='$(ECO_REGISTER_NAMES)' $(ECO_ENV),$(ECO_SCRIPTS)/place.tcl))
 $(eval $(call eco_stage,eco_scan,$(ECO)/eco_place/$(DESIGN).odb,$(ECO_LEAF_SHARE) $(ECO_SCAN_ENABLE_SHARE) $(ECO_SCAN_ENABLE_CELL) $(PADDED_MASTERS),$(ECO)/eco_import/edits.tsv,ECO_EDITS=$(ECO)/eco_import/edits.tsv ECO_LEAF_SHARE=$(ECO_LEAF_SHARE) ECO_SCAN_ENABLE_SHARE=$(ECO_SCAN_ENABLE_SHARE) ECO_SCAN_ENABLE_CELL=$(ECO_SCAN_ENABLE_CELL) $(ECO_ENV),$(ECO_SCRIPTS)/scan.tcl))
-$(eval $(call eco_stage,eco_repair,$(ECO)/eco_scan/$(DESIGN).odb,$(REPAIR_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_ISOLATE_UM) $(ECO_ISOLATE_CELL) $(ECO_ISOLATE_LOADS),$(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK) $(ECO)/eco_import/added.rpt $(ECO)/eco_scan/added.rpt,ECO_ADDED="$(ECO)/eco_import/added.rpt $(ECO)/eco_scan/added.rpt" ECO_MODE=func10g ECO_PARASITICS=estimated ECO_HOLD_REPAIR=1 ECO_STAGE_TAG=placed ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(SLEW_MARGIN) ECO_ISOLATE_UM=$(ECO_ISOLATE_UM) ECO_ISOLATE_CELL=$(ECO_ISOLATE_CELL) ECO_ISOLATE_LOADS=$(ECO_ISOLATE_LOADS) ECO_PREFIX=$(ECO_PREFIX) $(ECO_TIMING_ENV),$(ECO_SCRIPTS)/repair.tcl))
-$(eval $(call eco_stage,eco_route,$(ECO)/eco_repair/$(DESIGN).odb,$(ROUTE_SETTINGS),$(ECO)/eco_import/touched.rpt $(ECO)/eco_place/touched.rpt $(ECO)/eco_scan/touched.rpt $(ECO)/eco_repair/touched.rpt,ECO_TOUCHED="$(ECO)/eco_import/touched.rpt $(ECO)/eco_place/touched.rpt $(ECO)/eco_scan/touched.rpt $(ECO)/eco_repair/touched.rpt",$(ECO_SCRIPTS)/route.tcl))
+$(eval $(call eco_stage,eco_repeat,$(ECO)/eco_scan/$(DESIGN).odb,$(ECO_REPEATER_UM) $(ECO_REPEATER_FIRST_UM) $(ECO_REPEATER_CELL) $(PADDED_MASTERS),$(ECO)/eco_import/added.rpt,ECO_ADDED=$(ECO)/eco_import/added.rpt ECO_REPEATER_UM=$(ECO_REPEATER_UM) ECO_REPEATER_FIRST_UM=$(ECO_REPEATER_FIRST_UM) ECO_REPEATER_CELL=$(ECO_REPEATER_CELL) $(ECO_ENV),$(ECO_SCRIPTS)/repeaters.tcl))
+$(eval $(call eco_stage,eco_repair,$(ECO)/eco_repeat/$(DESIGN).odb,$(REPAIR_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_ISOLATE_UM) $(ECO_ISOLATE_CELL) $(ECO_ISOLATE_LOADS),$(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK) $(ECO)/eco_import/added.rpt $(ECO)/eco_scan/added.rpt $(ECO)/eco_repeat/added.rpt,ECO_ADDED="$(ECO)/eco_import/added.rpt $(ECO)/eco_scan/added.rpt $(ECO)/eco_repeat/added.rpt" ECO_MODE=func10g ECO_PARASITICS=estimated ECO_TIMING_REPAIR=1 ECO_HOLD_REPAIR=1 ECO_STAGE_TAG=placed ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(SLEW_MARGIN) ECO_ISOLATE_UM=$(ECO_ISOLATE_UM) ECO_ISOLATE_CELL=$(ECO_ISOLATE_CELL) ECO_ISOLATE_LOADS=$(ECO_ISOLATE_LOADS) ECO_PREFIX=$(ECO_PREFIX) $(ECO_TIMING_ENV),$(ECO_SCRIPTS)/repair.tcl))
+$(eval $(call eco_stage,eco_route,$(ECO)/eco_repair/$(DESIGN).odb,$(ROUTE_SETTINGS),$(ECO)/eco_import/touched.rpt $(ECO)/eco_place/touched.rpt $(ECO)/eco_scan/touched.rpt $(ECO)/eco_repeat/touched.rpt $(ECO)/eco_repair/touched.rpt,ECO_TOUCHED="$(ECO)/eco_import/touched.rpt $(ECO)/eco_place/touched.rpt $(ECO)/eco_scan/touched.rpt $(ECO)/eco_repeat/touched.rpt $(ECO)/eco_repair/touched.rpt",$(ECO_SCRIPTS)/route.tcl))
 # the last repairs on the extracted wires of the routed ECO, in the
 # functional mode and then in shift, where scan enable is not held constant,
 # routed in turn
-$(eval $(call eco_stage,eco_fix,$(ECO)/eco_route/$(DESIGN).odb,$(REPAIR_SETTINGS) $(ECO_FIX_SETUP_MARGIN) $(ECO_FIX_SLEW_MARGIN) $(ECO_ISOLATE_UM) $(ECO_ISOLATE_CELL) $(ECO_ISOLATE_LOADS) $(EXTRACTION_RULES),$(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK) $(ECO)/eco_import/added.rpt $(ECO)/eco_scan/added.rpt $(ECO)/eco_repair/added.rpt,ECO_ADDED="$(ECO)/eco_import/added.rpt $(ECO)/eco_scan/added.rpt $(ECO)/eco_repair/added.rpt" ECO_MODE=func10g ECO_PARASITICS=extracted ECO_HOLD_REPAIR=0 ECO_STAGE_TAG=routed ECO_SETUP_MARGIN=$(ECO_FIX_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_FIX_SLEW_MARGIN) ECO_ISOLATE_UM=$(ECO_ISOLATE_UM) ECO_ISOLATE_CELL=$(ECO_ISOLATE_CELL) ECO_ISOLATE_LOADS=$(ECO_ISOLATE_LOADS) ECO_PREFIX=$(ECO_PREFIX) $(ECO_TIMING_ENV),$(ECO_SCRIPTS)/repair.tcl))
-$(eval $(call eco_stage,eco_fix_shift,$(ECO)/eco_fix/$(DESIGN).odb,$(REPAIR_SETTINGS) $(ECO_FIX_SETUP_MARGIN) $(ECO_FIX_SLEW_MARGIN) $(ECO_ISOLATE_UM) $(ECO_ISOLATE_CELL) $(ECO_ISOLATE_LOADS) $(EXTRACTION_RULES),$(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK) $(ECO)/eco_import/added.rpt $(ECO)/eco_scan/added.rpt $(ECO)/eco_repair/added.rpt $(ECO)/eco_fix/added.rpt,ECO_ADDED="$(ECO)/eco_import/added.rpt $(ECO)/eco_scan/added.rpt $(ECO)/eco_repair/added.rpt $(ECO)/eco_fix/added.rpt" ECO_MODE=shift ECO_PARASITICS=extracted ECO_HOLD_REPAIR=0 ECO_STAGE_TAG=shift ECO_SETUP_MARGIN=$(ECO_FIX_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_FIX_SLEW_MARGIN) ECO_ISOLATE_UM=$(ECO_ISOLATE_UM) ECO_ISOLATE_CELL=$(ECO_ISOLATE_CELL) ECO_ISOLATE_LOADS=$(ECO_ISOLATE_LOADS) ECO_PREFIX=$(ECO_PREFIX) $(ECO_TIMING_ENV),$(ECO_SCRIPTS)/repair.tcl))
+$(eval $(call eco_stage,eco_fix,$(ECO)/eco_route/$(DESIGN).odb,$(REPAIR_SETTINGS) $(ECO_FIX_SETUP_MARGIN) $(ECO_FIX_SLEW_MARGIN) $(ECO_ISOLATE_UM) $(ECO_ISOLATE_CELL) $(ECO_ISOLATE_LOADS) $(EXTRACTION_RULES),$(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK) $(ECO)/eco_import/added.rpt $(ECO)/eco_scan/added.rpt $(ECO)/eco_repeat/added.rpt $(ECO)/eco_repair/added.rpt,ECO_ADDED="$(ECO)/eco_import/added.rpt $(ECO)/eco_scan/added.rpt $(ECO)/eco_repeat/added.rpt $(ECO)/eco_repair/added.rpt" ECO_MODE=func10g ECO_PARASITICS=extracted ECO_TIMING_REPAIR=1 ECO_HOLD_REPAIR=0 ECO_STAGE_TAG=routed ECO_SETUP_MARGIN=$(ECO_FIX_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_FIX_SLEW_MARGIN) ECO_ISOLATE_UM=$(ECO_ISOLATE_UM) ECO_ISOLATE_CELL=$(ECO_ISOLATE_CELL) ECO_ISOLATE_LOADS=$(ECO_ISOLATE_LOADS) ECO_PREFIX=$(ECO_PREFIX) $(ECO_TIMING_ENV),$(ECO_SCRIPTS)/repair.tcl))
+$(eval $(call eco_stage,eco_fix_shift,$(ECO)/eco_fix/$(DESIGN).odb,$(REPAIR_SETTINGS) $(ECO_FIX_SETUP_MARGIN) $(ECO_FIX_SLEW_MARGIN) $(ECO_ISOLATE_UM) $(ECO_ISOLATE_CELL) $(ECO_ISOLATE_LOADS) $(EXTRACTION_RULES),$(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK) $(ECO)/eco_import/added.rpt $(ECO)/eco_scan/added.rpt $(ECO)/eco_repeat/added.rpt $(ECO)/eco_repair/added.rpt $(ECO)/eco_fix/added.rpt,ECO_ADDED="$(ECO)/eco_import/added.rpt $(ECO)/eco_scan/added.rpt $(ECO)/eco_repeat/added.rpt $(ECO)/eco_repair/added.rpt $(ECO)/eco_fix/added.rpt" ECO_MODE=shift ECO_PARASITICS=extracted ECO_TIMING_REPAIR=1 ECO_HOLD_REPAIR=0 ECO_STAGE_TAG=shift ECO_SETUP_MARGIN=$(ECO_FIX_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_FIX_SLEW_MARGIN) ECO_ISOLATE_UM=$(ECO_ISOLATE_UM) ECO_ISOLATE_CELL=$(ECO_ISOLATE_CELL) ECO_ISOLATE_LOADS=$(ECO_ISOLATE_LOADS) ECO_PREFIX=$(ECO_PREFIX) $(ECO_TIMING_ENV),$(ECO_SCRIPTS)/repair.tcl))
 $(eval $(call eco_stage,eco_fix_route,$(ECO)/eco_fix_shift/$(DESIGN).odb,$(ROUTE_SETTINGS),$(ECO)/eco_fix/touched.rpt $(ECO)/eco_fix_shift/touched.rpt,ECO_TOUCHED="$(ECO)/eco_fix/touched.rpt $(ECO)/eco_fix_shift/touched.rpt",$(ECO_SCRIPTS)/route.tcl))
-$(eval $(call eco_stage,eco_fill,$(ECO)/eco_fix_route/$(DESIGN).odb,$(FILL_CELLS),,,$(FLOW_SCRIPTS)/fill.tcl))
+# a last round on the extracted wires of that route mends the limits alone,
+# since that route can leave a wire that no repair has seen (three slews over
+# the margin in e09)
+$(eval $(call eco_stage,eco_fix_limits,$(ECO)/eco_fix_route/$(DESIGN).odb,$(REPAIR_SETTINGS) $(ECO_FIX_SLEW_MARGIN) $(ECO_ISOLATE_UM) $(ECO_ISOLATE_CELL) $(ECO_ISOLATE_LOADS) $(EXTRACTION_RULES),$(SDC_FILES) $(SLOW_LIB) $(FAST_LIB) $(ESTIMATE_HOOK) $(REPAIR_HOOK) $(ECO)/eco_import/added.rpt $(ECO)/eco_scan/added.rpt $(ECO)/eco_repeat/added.rpt $(ECO)/eco_repair/added.rpt $(ECO)/eco_fix/added.rpt $(ECO)/eco_fix_shift/added.rpt,ECO_ADDED="$(ECO)/eco_import/added.rpt $(ECO)/eco_scan/added.rpt $(ECO)/eco_repeat/added.rpt $(ECO)/eco_repair/added.rpt $(ECO)/eco_fix/added.rpt $(ECO)/eco_fix_shift/added.rpt" ECO_MODE=func10g ECO_PARASITICS=extracted ECO_TIMING_REPAIR=0 ECO_HOLD_REPAIR=0 ECO_STAGE_TAG=limits ECO_SETUP_MARGIN=$(ECO_FIX_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_FIX_SLEW_MARGIN) ECO_ISOLATE_UM=$(ECO_ISOLATE_UM) ECO_ISOLATE_CELL=$(ECO_ISOLATE_CELL) ECO_ISOLATE_LOADS=$(ECO_ISOLATE_LOADS) ECO_PREFIX=$(ECO_PREFIX) $(ECO_TIMING_ENV),$(ECO_SCRIPTS)/repair.tcl))
+$(eval $(call eco_stage,eco_fix_limits_route,$(ECO)/eco_fix_limits/$(DESIGN).odb,$(ROUTE_SETTINGS),$(ECO)/eco_fix_limits/touched.rpt,ECO_TOUCHED="$(ECO)/eco_fix_limits/touched.rpt",$(ECO_SCRIPTS)/route.tcl))
+$(eval $(call eco_stage,eco_fill,$(ECO)/eco_fix_limits_route/$(DESIGN).odb,$(FILL_CELLS),,,$(FLOW_SCRIPTS)/fill.tcl))
 $(eval $(call eco_stage,eco_final,$(ECO)/eco_fill/$(DESIGN).odb,$(PHYSICAL_CELLS) $(EXTRACTION_RULES) $(ROUTE_SETTINGS),,,$(FLOW_SCRIPTS)/final.tcl))
 
 eco_gds: $(ECO)/eco_final/$(DESIGN).gds
@@ -195,11 +226,20 @@ $(ECO)/timing/%.rpt: $(ECO_FINAL)/$(DESIGN).odb $(FLOW_SCRIPTS)/timing.tcl $(SDC
 	@mv $@.new $@
 	@sed -n '1,/^$$/p' $@
 
+# per lane, the planned repeaters of the mask bits and the worst setup slack
+# at ss from the lane's four mask registers to its ET registers, beside that
+# of its update loop
+.PHONY: eco_mask_paths
+eco_mask_paths: $(ECO_FINAL)/$(DESIGN).odb $(ECO_SCRIPTS)/mask_paths.tcl $(SDC_FILES)
+	STAGE_INPUT=$< ECO_SCRIPTS=$(ECO_SCRIPTS) ECO_PREFIX=$(ECO_PREFIX) CORNER=slow TIMING_SPEF=$(ECO_FINAL)/$(DESIGN)_slow.spef \
+	  MASK_PATHS_REPORT=$(ECO)/mask_paths.rpt $(call pnr_run,$(ECO_SCRIPTS)/mask_paths.tcl,$(ECO)/mask_paths.log) || { tail -3 $(ECO)/mask_paths.log; exit 1; }
+	@cat $(ECO)/mask_paths.rpt
+
 # accounting of the ECO against the released layout: added cells by stage
 # and kind, and the nets whose wiring differs, by cause
-ECO_ADDING_STAGES = import scan repair fix fix_shift
+ECO_ADDING_STAGES = import scan repeat repair fix fix_shift fix_limits
 ECO_STAGES_ADDED = $(foreach s,$(ECO_ADDING_STAGES),$(s)=$(ECO)/eco_$(s)/added.rpt)
-ECO_TOUCHED_ALL = $(foreach s,import place scan repair fix fix_shift,$(ECO)/eco_$(s)/touched.rpt)
+ECO_TOUCHED_ALL = $(foreach s,import place scan repeat repair fix fix_shift fix_limits,$(ECO)/eco_$(s)/touched.rpt)
 .PHONY: eco_account eco_margins
 eco_account: scripts/eco_account.py
 	@test -f $(ECO_FINAL)/$(DESIGN).def || { echo "error: no ECO layout $(ECO_FINAL)/$(DESIGN).def; run make eco_layout"; exit 1; }

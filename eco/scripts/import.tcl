@@ -88,10 +88,10 @@ foreach fields $lines {
       lappend added $name
     }
     register {
-      # new registers are scan flops from the start; their chain and clock
-      # come in the scan stage
+      # new registers are scan flops from the start, of a drive that their
+      # long wires need; their chain and clock come in the scan stage
       lassign $fields kind name master
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_1] [db_name $name]]
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_REGISTER_CELL)] [db_name $name]]
       if {$inst eq "NULL"} {
         error "import: register $name not made"
       }
@@ -100,11 +100,32 @@ foreach fields $lines {
   }
 }
 
-# connections; a register's old data net is kept aside for the sweep, and
-# every net that gains or loses a pin is routed again
+# patches at the point of change: a split gives the driver a net of its own
+# into the new gate, which takes over the old net with its wire and loads
 set old_nets {}
 set changed {}
 set touched {}
+set splits 0
+set moves 0
+foreach fields $lines {
+  if {[lindex $fields 0] eq "split"} {
+    lassign $fields kind name pin gate gate_pin
+    set iterm [find_iterm [find_inst $name] $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "import: $name/$pin drives no net to split"
+    }
+    $iterm disconnect
+    set own [odb::dbNet_create $block "${gate}_input"]
+    $iterm connect $own
+    [find_iterm [find_inst $gate] $gate_pin] connect $net
+    lappend touched [$net getName] [$own getName]
+    incr splits
+  }
+}
+
+# connections; a register's old data net is kept aside for the sweep, and
+# every net that gains or loses a pin is routed again
 foreach fields $lines {
   switch [lindex $fields 0] {
     connect {
@@ -127,6 +148,15 @@ foreach fields $lines {
         lappend changed [$inst getName]
       }
     }
+    move {
+      set iterm [find_iterm [find_inst [lindex $fields 1]] [lindex $fields 2]]
+      set old [$iterm getNet]
+      $iterm disconnect
+      set net [source_net {*}[lrange $fields 3 end]]
+      $iterm connect $net
+      lappend touched [$old getName] [$net getName]
+      incr moves
+    }
   }
 }
 
@@ -136,6 +166,8 @@ puts $file "registers_new [llength $registers]"
 puts $file "registers_changed [llength [lsort -unique $changed]]"
 puts $file "gates_added [llength $added]"
 puts $file "ties_added $ties"
+puts $file "nets_split $splits"
+puts $file "loads_moved $moves"
 close $file
 set file [open $::env(STAGE_DIR)/old_nets.rpt w]
 puts $file [join [lsort -unique $old_nets] \n]
@@ -144,6 +176,6 @@ write_nets $::env(STAGE_DIR)/touched.rpt [concat $touched $old_nets]
 set file [open $::env(STAGE_DIR)/added.rpt w]
 puts $file [join [concat $registers $added $tie_names] \n]
 close $file
-puts "import: [llength $registers] registers and [llength $added] gates added, [llength [lsort -unique $changed]] registers rewired"
+puts "import: [llength $registers] registers and [llength $added] gates added, [llength [lsort -unique $changed]] registers rewired, $splits nets split, $moves loads moved"
 
 save_stage

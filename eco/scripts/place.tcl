@@ -15,17 +15,47 @@ foreach name [read_names $::env(ECO_ADDED)] {
 # the fill goes, and comes back after routing
 remove_fillers
 
-# start positions: each new cell at the weighted middle of the cells on its
-# nets, its loads counting ECO_LOAD_WEIGHT times its drivers, so that a cone gathers
-# near the register that it feeds and the wires from far sources carry its
-# inputs, not its selects; placed cells count first and new ones as their
-# positions settle; clock and scan enable nets, which reach across the block,
-# take no part
-proc neighbours {inst} {
+# a gate that patches a net of the layout starts beside the driver that it
+# follows or the load that it feeds, so that the old wire keeps its course
+array set position {}
+foreach inst $added {
+  set pending([$inst getName]) 1
+}
+set handle [open $::env(ECO_EDITS)]
+foreach line [split [read $handle] \n] {
+  set fields [split $line \t]
+  switch [lindex $fields 0] {
+    split {
+      set anchor([lindex $fields 3]) [db_name [lindex $fields 1]]
+    }
+    move {
+      set anchor([lindex $fields 4]) [db_name [lindex $fields 1]]
+    }
+  }
+}
+close $handle
+foreach name [array names anchor] {
+  set inst [$block findInst $anchor($name)]
+  if {$inst eq "NULL" || ![info exists pending($name)]} {
+    error "place: patch $name beside $anchor($name) not found"
+  }
+  set position($name) [$inst getLocation]
+}
+
+# start positions of the rest: each new cell at the weighted median of the
+# cells on its nets, its loads counting ECO_LOAD_WEIGHT times its drivers, so
+# that a cone gathers near the register that it feeds and one far pin does
+# not pull a register out of its unit; placed cells count first and new ones
+# as their positions settle; clock and scan enable nets, which reach across
+# the block, take no part
+proc neighbours {inst strict} {
   set result {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 64} {
+      continue
+    }
+    if {$strict && [$iterm isInputSignal] && [shared $net]} {
       continue
     }
     set weight [expr {[$iterm isOutputSignal] ? $::env(ECO_LOAD_WEIGHT) : 1}]
@@ -45,16 +75,75 @@ proc neighbours {inst} {
   return $result
 }
 
-array set position {}
-foreach inst $added {
-  set pending([$inst getName]) 1
+# a net of the layout that feeds many new cells gets a buffer of its own in
+# the repair, so it pulls none of them
+proc shared {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [info exists ::pending([[$iterm getInst] getName])]} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && [info exists ::pending([[$iterm getInst] getName])]} {
+      incr count
+    }
+  }
+  return [expr {$count >= $::env(ECO_ISOLATE_LOADS)}]
 }
+
+proc weighted_median {pairs} {
+  set total 0
+  foreach pair $pairs {
+    incr total [lindex $pair 1]
+  }
+  set sum 0
+  foreach pair [lsort -integer -index 0 $pairs] {
+    incr sum [lindex $pair 1]
+    if {2 * $sum >= $total} {
+      return [lindex $pair 0]
+    }
+  }
+}
+
+# the mask registers start together at ECO_REGISTER_AT, a stretch of the
+# band that the floorplan left less full, between the read multiplexer and
+# the lanes; the long wires to the lanes start from one place, where their
+# repeaters are planned
+if {$::env(ECO_REGISTER_AT) ne ""} {
+  lassign $::env(ECO_REGISTER_AT) x y
+  set register_start [list [dbu $x] [dbu $y]]
+  # they take their sites first, so that the gates of their cones start
+  # from where the registers really are
+  set registers {}
+  foreach inst $added {
+    if {[string match $::env(ECO_REGISTER_NAMES) [$inst getName]] && ![info exists anchor([$inst getName])]} {
+      $inst setLocation {*}$register_start
+      $inst setPlacementStatus PLACED
+      set settled([$inst getName]) 1
+      lappend registers $inst
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "place: no new cell matches $::env(ECO_REGISTER_NAMES)"
+  }
+  puts "place: [llength $registers] new registers start at ($x, $y)"
+  place_clear $registers
+  foreach inst $registers {
+    set position([$inst getName]) [$inst getLocation]
+  }
+}
+
 for {set round 0} {$round < 40} {incr round} {
   foreach inst $added {
-    set x 0.0
-    set y 0.0
-    set count 0
-    foreach pair [neighbours $inst] {
+    if {[info exists anchor([$inst getName])] || [info exists settled([$inst getName])]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set pairs [neighbours $inst 1]
+    if {[llength $pairs] == 0} {
+      set pairs [neighbours $inst 0]
+    }
+    foreach pair $pairs {
       lassign $pair other weight
       set name [$other getName]
       if {[info exists pending($name)]} {
@@ -65,12 +154,11 @@ for {set round 0} {$round < 40} {incr round} {
       } else {
         lassign [$other getLocation] ox oy
       }
-      set x [expr {$x + $weight * $ox}]
-      set y [expr {$y + $weight * $oy}]
-      incr count $weight
+      lappend xs [list $ox $weight]
+      lappend ys [list $oy $weight]
     }
-    if {$count > 0} {
-      set position([$inst getName]) [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
+    if {[llength $xs] > 0} {
+      set position([$inst getName]) [list [weighted_median $xs] [weighted_median $ys]]
     }
   }
 }
@@ -109,31 +197,44 @@ if {$::env(ECO_GLOBAL_PLACE)} {
     $inst setPlacementStatus PLACED
   }
 }
-legalize {{inst} {new_cell $inst}}
+legalize {{inst} {expr {[new_cell $inst] && ![info exists ::settled([$inst getName])]}}}
 check_placement -verbose
 
 # a new load of a buffered net takes the copy of the net whose driver lies
 # nearest, so that no wire crosses the block for a function that is already
-# at hand
+# at hand; a copy comes through buffers or through pairs of inverters (a
+# bufinv inverts)
 proc copies {net} {
   set result [list $net]
-  set work [list $net]
+  set work [list [list $net 0]]
+  set seen([$net getName]) 1
   while {[llength $work] > 0 && [llength $result] < 400} {
-    set current [lindex $work 0]
+    lassign [lindex $work 0] current inverted
     set work [lrange $work 1 end]
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {[regexp {__(buf|clkbuf|bufbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_\d+$} $master]} {
+        set flip 0
+      } elseif {[regexp {__(inv|clkinv|clkinvlp|bufinv)_\d+$} $master]} {
+        set flip 1
+      } else {
         continue
       }
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend result [$output getNet]
-          lappend work [$output getNet]
+        set copy [$output getNet]
+        if {![$output isOutputSignal] || $copy eq "NULL" || [info exists seen([$copy getName])]} {
+          continue
         }
+        set seen([$copy getName]) 1
+        set polarity [expr {$inverted ^ $flip}]
+        if {!$polarity} {
+          lappend result $copy
+        }
+        lappend work [list $copy $polarity]
       }
     }
   }

@@ -20,6 +20,7 @@ set isolate_distance [dbu $::env(ECO_ISOLATE_UM)]
 set isolate_master [[ord::get_db] findMaster $::env(ECO_ISOLATE_CELL)]
 set isolated 0
 set isolation_buffers {}
+set isolation_report {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
     continue
@@ -49,6 +50,12 @@ foreach net [$block getNets] {
     continue
   }
   incr isolated
+  set farthest 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] lx ly
+    set farthest [expr {max($farthest, abs($lx - $dx) + abs($ly - $dy))}]
+  }
+  lappend isolation_report [format "isolated %s: %d new loads, farthest %.0f um" [$net getName] [llength $loads] [microns $farthest]]
   set name "$::env(ECO_PREFIX)_isolate_$::env(ECO_STAGE_TAG)_$isolated"
   set buffer [odb::dbInst_create $block $isolate_master $name]
   $buffer setLocation $dx $dy
@@ -69,6 +76,12 @@ foreach net [$block getNets] {
 }
 puts "repair: $isolated nets of the layout give their far new loads a buffer"
 
+# the new registers and the repeaters keep the drive that their long wires
+# were planned for, since timing repair sizes down what is off its paths
+proc planned {inst} {
+  return [expr {[string match "$::env(ECO_PREFIX)_repeat_*" [$inst getName]] || [$inst findITerm SCD] ne "NULL"}]
+}
+
 # repair reaches only the new cells and the nets that they drive, and on
 # extracted wires also the nets of the layout that feed new cells, whose
 # slew the new loads can break; every other cell and net keeps its mark,
@@ -79,7 +92,7 @@ set free_nets 0
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     lappend marked_cells [$inst getName]
-  } elseif {![info exists added([$inst getName])]} {
+  } elseif {![info exists added([$inst getName])] || [planned $inst]} {
     $inst setDoNotTouch 1
   }
 }
@@ -108,6 +121,7 @@ foreach net [$block getNets] {
 set cells_before [llength [$block getInsts]]
 foreach inst [$block getInsts] {
   set before([$inst getName]) [[$inst getMaster] getName]
+  set site([$inst getName]) [$inst getLocation]
 }
 
 # every other cell keeps its site through the repairs too
@@ -126,19 +140,31 @@ if {$::env(ECO_PARASITICS) eq "extracted"} {
   estimate_parasitics -placement
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-# hold only before routing: a delay cell put on a routed net in a later
-# round drives a wire that the extraction has not seen yet
-if {$::env(ECO_HOLD_REPAIR)} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# the last round mends only the limits on the wires of the round before
+if {$::env(ECO_TIMING_REPAIR)} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+  # hold only before routing: a delay cell put on a routed net in a later
+  # round drives a wire that the extraction has not seen yet
+  if {$::env(ECO_HOLD_REPAIR)} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  }
+
+  # timing repair sizes down drivers off the critical paths, the scan enable
+  # among them, so the limits are repaired again
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
 
-# timing repair sizes down drivers off the critical paths, the scan enable
-# among them, so the limits are repaired again
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-
-# new buffers find legal sites
-detailed_placement
+# new, resized and moved cells find sites that leave their pins reachable;
+# the rest stay, since their nets are not routed again
+set moving {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && (![info exists before($name)] || $before($name) ne [[$inst getMaster] getName]
+      || $site($name) ne [$inst getLocation] || $name in $isolation_buffers)} {
+    lappend moving $inst
+  }
+}
+place_clear $moving
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -160,12 +186,13 @@ foreach name $marked_nets {
   }
 }
 
-# every net of a cell that this stage added or resized is routed again
+# every net of a cell that this stage added, resized or moved is routed again
 set touched {}
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists before($name)] || $before($name) ne [[$inst getMaster] getName] || $name in $isolation_buffers} {
+  if {![info exists before($name)] || $before($name) ne [[$inst getMaster] getName] || $site($name) ne [$inst getLocation]
+      || $name in $isolation_buffers} {
     if {![info exists before($name)]} {
       lappend repaired $name
     }
@@ -185,6 +212,7 @@ set file [open $::env(STAGE_DIR)/repair.rpt w]
 puts $file "isolated_nets $isolated"
 puts $file "free_nets $free_nets"
 puts $file "cells_added_by_repair [expr {[llength [$block getInsts]] - $cells_before}]"
+puts $file [join $isolation_report \n]
 foreach corner {slow fast} {
   puts $file [format "%-6s setup_wns_ns %8.3f hold_wns_ns %8.3f (%s wires)" $corner \
     [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] $::env(ECO_PARASITICS)]
