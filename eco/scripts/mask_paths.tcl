@@ -1,5 +1,4 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
-source $::env(ECO_SCRIPTS)/common.tcl
 
 set ::clock_tree_built 1
 load_timing func10g
@@ -8,31 +7,16 @@ if {![file exists $::env(TIMING_SPEF)]} {
 }
 read_spef $::env(TIMING_SPEF)
 
-# planned repeaters that a register's output reaches through buffers alone
-proc repeaters_after {inst} {
-  set found {}
-  set work [list $inst]
-  while {[llength $work] > 0} {
-    set current [lindex $work 0]
-    set work [lrange $work 1 end]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        set next [$load getInst]
-        if {![$load isInputSignal] || ![regexp {__(buf|clkbuf)_\d+$} [[$next getMaster] getName]] || [info exists seen($next)]} {
-          continue
-        }
-        set seen($next) 1
-        lappend work $next
-        if {[string match "$::env(ECO_PREFIX)_repeat_*" [$next getName]]} {
-          lappend found $next
-        }
-      }
+# planned repeaters on a timing path
+proc repeaters_on {path} {
+  set count 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && [string match "$::env(ECO_PREFIX)_repeat_*" [get_name [get_property $pin instance]]]} {
+      incr count
     }
   }
-  return $found
+  return $count
 }
 
 # each lane takes bits 4l to 4l+3 of the mask into the noise cut of its ET
@@ -40,19 +24,24 @@ proc repeaters_after {inst} {
 set file [open $::env(MASK_PATHS_REPORT) w]
 puts $file [format "%-5s %10s %16s %18s" lane repeaters mask_setup_ns update_loop_ns]
 for {set lane 0} {[llength [get_cells -quiet g_lane\[$lane\].u_lane.u_avg_ram.u_macro]] > 0} {incr lane} {
-  set registers {}
-  set count 0
-  for {set bit [expr {4 * $lane}]} {$bit < 4 * $lane + 4} {incr bit} {
-    set inst [$block findInst [db_name "u_config.tower_mask\[$bit\]\$_SDFFE_PP0P_"]]
-    if {$inst eq "NULL"} {
-      error "mask_paths: no register for bit $bit of the tower mask"
-    }
-    incr count [llength [repeaters_after $inst]]
-    lappend registers [get_cells "u_config.tower_mask\[$bit\]*"]
-  }
   set ends [get_pins -quiet "g_lane\[$lane\].u_lane.et\[*/D"]
   if {[llength $ends] == 0} {
     error "mask_paths: no ET register in lane $lane"
+  }
+  # repeaters on each bit's worst path into the lane
+  set registers {}
+  set count 0
+  for {set bit [expr {4 * $lane}]} {$bit < 4 * $lane + 4} {incr bit} {
+    set register [get_cells -quiet "u_config.tower_mask\[$bit\]*"]
+    if {[llength $register] != 1} {
+      error "mask_paths: no register for bit $bit of the tower mask"
+    }
+    set bit_paths [find_timing_paths -from $register -to $ends -path_delay max -group_path_count 1]
+    if {[llength $bit_paths] == 0} {
+      error "mask_paths: no path from bit $bit of the tower mask into lane $lane"
+    }
+    incr count [repeaters_on [lindex $bit_paths 0]]
+    lappend registers $register
   }
   set paths [find_timing_paths -from $registers -to $ends -path_delay max -group_path_count 1]
   set loop [find_timing_paths -to [get_pins g_lane\[$lane\].u_lane.u_avg_ram.u_macro/din0*] -path_delay max -group_path_count 1]
