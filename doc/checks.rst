@@ -340,7 +340,12 @@ sorts the nets whose wiring differs from the start into the ECO's own, those
 whose pins changed and neighbours that the router moved, and
 ``eco_margins`` compares the last repair's extraction with the SPEF of a
 sign-off run of the ECO's configuration on the nets of its cells. Both fail
-where their inputs are missing.
+where their inputs are missing. ``eco_mask_paths``
+(``eco/scripts/mask_paths.tcl``) gives, for each lane, the planned repeaters
+on the worst path of each of its four mask bits, the worst setup slack at ss
+from those registers to the lane's ET registers on the ECO's own extraction,
+and the slack of the lane's update loop; it stops where a mask register or a
+path is missing, as it did on the final database of 1.3.
 
 What the checks leave out
 -------------------------

@@ -1,11 +1,14 @@
 Kingaroy-TPP tower mask ECO
 ===========================
 
-Release 1.4 is release 1.3 with one functional change, the tower mask, made
+Release 1.4.1 is release 1.3 with one functional change, the tower mask, made
 as an ECO on the routed database of 1.3. The RTL, constraints and flow of 1.3
 stay as they are, so that make rebuilds its layout byte for byte (run r34);
 the change is a patch that make applies to a copy of the design and bench,
-and a chain of scripted stages on the rebuilt database.
+and a chain of scripted stages on the rebuilt database. Release 1.4 made the
+same change with 1,236 cells added and 5,667 nets routed again (e02); 1.4.1
+joins the mask where the function changes, plans the long wires, and adds 392
+cells (e13).
 
 Change request
 --------------
@@ -64,6 +67,26 @@ The cones that change are then those of the new registers, of the 120 ET
 registers, of the 24 AHB read-data registers ``ahb_rdata[23:0]`` and of the
 decode error register.
 
+Where the patch joins the layout
+--------------------------------
+
+Each tower's noise cut is one net of the layout, the output of its
+comparator's last gate, and it reaches exactly the 10 ET registers of its
+tower (the run record of e03 to e13 names the 12 nets, in Where e02's
+cells and nets come from). The mask joins there: the
+import looks, in the cones of the patched synthesis, for a gate whose input
+equals a net of the layout and which, put in that net's place, gives every
+register that the net reaches its new function; random simulation proposes it
+and one SMT proof over all the registers reached decides. Each of the 12
+noise-cut nets is split in front of one ``a221o`` of the cut and the pair's two
+mask bits (with one inverter of the pair stage in each lane), which drives the
+old net with its wire and loads, so the 120 ET registers keep their gates.
+``ahb_rdata[23:0]`` take an OR of the read data's net with ``mask_read`` in
+front of the one load that reaches only them (16 loads moved, 8 splits). Only
+``access_error`` keeps its whole new cone, since no single net of the layout
+gives its new function. The import adds 155 cells (48 registers and 107
+gates) where 1.4 added 318.
+
 Procedure
 ---------
 
@@ -79,47 +102,116 @@ database of 1.3 that saves a database of its own:
    * - Stage
      - Work
    * - ``eco_import``
-     - The input cones of the registers named for the change are taken from
-       the patched synthesis (``scripts/eco_cones.py``). A gate whose function,
-       back to registers, ports and macros, is that of a net of the layout's
-       own netlist is taken from the layout: random values of the leaves
-       propose the pair and an SMT solver proves it. The other gates and the
-       48 new registers (as scan flops) are added, and the changed registers'
-       data pins move to the new cones.
+     - The patches at the change points above, the whole cone of
+       ``access_error``, and the 48 new registers (``sdfxtp_4`` scan flops);
+       gates whose function is that of a net of the layout's own netlist are
+       taken from the layout, each proved by the solver
+       (``scripts/eco_cones.py``).
    * - ``eco_place``
-     - Fill is removed. New cells start where their loads weigh eight times
-       their drivers, go through a global placement against the locked
-       layout and then a detailed placement in which every other cell is
-       locked. A new load of a buffered net takes the copy whose driver lies
-       nearest. The old cones are swept once nothing reads them.
+     - Fill is removed. The 24 mask registers start together at (1,300, 620)
+       um, in the band between the read multiplexer and lane 1 where the
+       floorplan left the fewest sites taken, and take their sites first.
+       Every other new cell starts at the weighted median of its neighbours,
+       its loads counting eight times its drivers; the patches start beside
+       the net that they split. Each new cell takes the nearest site whose
+       pins keep a met1 contact clear of the routed wires, apart from the
+       other new cells. A new load of a buffered net takes the copy whose
+       driver lies nearest (through buffers, or pairs of inverters and
+       ``bufinv`` cells). The old cones are swept once nothing reads them.
    * - ``eco_scan``
      - Each new register joins the clock leaf of the nearest register on its
        own clock and gate (at most four new registers to a leaf), and the
        new registers go in one run into the chain of the register nearest
-       their middle. Groups of four take their scan enable from a buffer of
+       their middle. Groups of six take their scan enable from a ``buf_8`` of
        their own.
+   * - ``eco_repeat``
+     - The long wires of the new cells get ``buf_16`` repeaters by plan (below).
    * - ``eco_repair``
      - On placement estimates, with every other cell and net kept: new loads
-       far from the driver of a net of the layout, or more than two of them,
-       hang behind a buffer beside that driver; then slew, capacitance,
-       setup and hold repair of the new nets.
+       more than 100 um from the driver of a net of the layout, or three and
+       more of them, hang behind a ``buf_4`` beside that driver; then slew,
+       capacitance, setup (0.05 ns margin) and hold repair of the new nets.
+       The registers and repeaters keep their planned sizes.
    * - ``eco_route``
      - Incremental global route and detailed route of the nets whose pins
        changed, antenna bridges and diodes.
    * - ``eco_fix``, ``eco_fix_shift``
      - The same repairs without hold on the extracted wires of the routed
-       ECO, in ``func10g`` and then in shift, with the margins of the release's
-       own routed repairs (0.15 ns of setup, slew to 0.3 ns); the nets of the
-       layout that feed new cells are open to it here.
+       ECO, in ``func10g`` and then in shift, with margins measured on e02
+       against sign-off (0.03 ns of setup, 15% of slew; ``make
+       eco_margins``); the nets of the layout that feed new cells are open to
+       them here.
    * - ``eco_fix_route``
-     - Routing of what the last repairs changed.
+     - Routing of what those repairs changed.
+   * - ``eco_fix_limits``, ``eco_fix_limits_route``
+     - Slew and capacitance repair alone on the extracted wires of that
+       route, and the route of its changes.
    * - ``eco_fill``, ``eco_final``, ``eco_gds``
      - Fill, the final database, DEF, netlist and parasitics, and the GDS, by
        the flow's own scripts.
 
-``make eco_layout`` runs them all, in 2 min 25 s at THREADS 6; a clean rebuild
-gave a final DEF byte-identical to the working one at THREADS 6 and 8 (md5
-a66c917d).
+``make eco_layout`` runs them all, in 4 min 22 s at THREADS 6; a clean rebuild
+gave a final DEF byte-identical to the working one (md5 2c66fb6a).
+
+The repeater plan
+-----------------
+
+A run is a group of new loads farther than 300 um from their driver, lying
+within 300 um of each other. A new driver (a mask register is an
+``sdfxtp_4``, which reaches 0.37 to 0.40 ns of slew at ss at 300 um of wire on
+e06's sign-off SPEF) drives the first 300 um itself; a run of new loads on a
+net of the layout starts with a repeater beside the old driver, which keeps
+them off the old wire. ``buf_16`` repeaters then follow along the straight
+line between the middles of the group's drivers and loads, no stretch longer
+than 800 um (a ``buf_16`` reaches about 0.4 ps of slew per um of routed wire
+at ss, against 0.7 for a ``buf_8``). Runs that leave one place for another go
+in one group, so that a lane's four bits share their rows. e13 has 94
+repeaters in 14 groups: 35 on the mask bits to lanes 2 to 5 (the noise cuts
+of lanes 0 and 1 lie within the registers' own reach), 16 on the read-back
+from the mask registers to the read-back registers beside the ORs, and 43 on
+the write data, the decode and the pair stages.
+
+``make eco_mask_paths`` gives, for each lane, the repeaters on the worst path
+of each of its four mask bits and the worst setup slack at ss from those
+registers to the lane's ET registers, with the slack of the lane's update
+loop, on the ECO's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Repeaters on the four mask paths
+     - Mask path setup slack at ss (ns)
+     - Update loop setup slack at ss (ns)
+   * - 0
+     - 0
+     - +6.193
+     - +0.211
+   * - 1
+     - 0
+     - +4.536
+     - +0.214
+   * - 2
+     - 5
+     - +5.543
+     - +0.072
+   * - 3
+     - 8
+     - +5.153
+     - +0.130
+   * - 4
+     - 10
+     - +4.804
+     - +0.140
+   * - 5
+     - 12
+     - +3.794
+     - +0.147
+
+The mask paths keep 3.79 ns and more at ss: a mask bit passes the pair
+stage and one gate into the ET register, over repeated wires. The thin
+figures are those of the update loops, which the ECO does not touch but whose
+neighbourhood the router changed (run e13).
 
 Frozen table
 ------------
@@ -131,101 +223,132 @@ which ``make eco_frozen`` writes from the reports of the import and placement
 stages (``make eco_frozen_check`` fails where the committed table differs).
 The start is the rebuilt 1.3 routed database (its final DEF), and ports, pin
 shapes, pin order, outline, placement and clock tree are kept. The exceptions
-name, one by one, the 48 new registers (new sinks of the tree) and the 317
-gates and buffers of the old cones that the sweep removed; no other cell of
-the start database matches them.
+name, one by one, the 48 new registers (new sinks of the tree) and the 6
+gates and buffers of the old cones that the sweep removed (317 in 1.4); no
+other cell of the start database matches them.
 
 Targets and results
 -------------------
 
-Figures of the ECO come from its whole sign-off run e02
-(``runs/e02_eco.rst``) and the project's own checks on its layout, and those
-of 1.3 from s14 and r34.
+Figures of the ECO come from its whole sign-off run e13 (run record of e03 to
+e13, The layout of release 1.4.1) and the project's own checks on its layout,
+those of 1.4 from e02 (run record of e00 to e02), and those of 1.3 from s14
+and r34.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - 1.3 (s14, r34)
-     - ECO (e02)
+     - 1.4 (e02)
+     - 1.4.1 (e13)
    * - cells moved
      - 
+     - 0
      - 0 (target 0)
    * - cells added
      - 
-     - 1,236 (target 398, missed and listed)
+     - 1,236
+     - 392 (target 398, met)
    * - nets routed again
      - 
-     - 5,667 of 73,677 (target 1,473, 2%, missed and listed)
+     - 5,667
+     - 3,170 of 73,677 (target 1,473, 2%, missed and listed)
    * - cells removed
      - 
      - 317
+     - 6
    * - setup at ss, ``func10g`` and ``func5g``; tt; ff
      - +0.279, +2.688, +3.257 ns
      - +0.141, +2.696, +3.262 ns
+     - +0.141, +2.697, +3.261 ns
    * - update loop per lane at ss (``make timing``, ``make eco_timing``)
      - +0.245, +0.379, +0.168, +0.172, +0.153, +0.160 ns
      - +0.175, +0.226, +0.124, +0.090, +0.146, +0.153 ns
+     - +0.211, +0.214, +0.072, +0.130, +0.140, +0.147 ns
    * - setup in shift at ss
      - +6.773 ns
+     - +6.749 ns
      - +6.749 ns
    * - hold at ff, functional; shift
      - +0.081, +0.103 ns
      - +0.086, +0.101 ns
+     - +0.084, +0.100 ns
    * - insertion, ss, functional; shift (``make eco_clocks``)
      - 4.078, 4.271 ns
-     - 4.080, 4.280 ns (limit 4.5)
+     - 4.080, 4.280 ns
+     - 4.078, 4.279 ns (limit 4.5)
    * - skew, ss, functional; shift
      - 0.455, 0.525 ns
-     - 0.456, 0.533 ns (limit 0.6)
+     - 0.456, 0.533 ns
+     - 0.455, 0.533 ns (limit 0.6)
    * - duty cycle at ss, worst of ``core_clk`` and ``fmt_clk``
      - 0.200 ns
-     - 0.199 ns (limit 0.3)
+     - 0.199 ns
+     - 0.200 ns (limit 0.3)
    * - clock-pin slew at tt
      - 139.0 ps
-     - 143.2 ps (limit 150)
+     - 143.2 ps
+     - 145.8 ps (limit 150)
    * - slew, capacitance, fanout
+     - pass
      - pass
      - pass
    * - DRC, LVS, antenna, routing, IR (drop)
      - pass (0.083%)
      - pass (0.083%)
+     - pass (0.083%)
    * - layout gate (``check_layout``)
+     - 8 of 8
      - 8 of 8
      - 8 of 8
    * - timed rate switch at ss and ff
      - pass
      - pass
+     - pass
+   * - abstract against 1.3 (``make eco_views_diff``)
+     - 
+     - two antenna figures of ``ahb_wdata[7]``
+     - identical
    * - power on the workload at tt
      - 233.61 mW
      - 234.13 mW (+0.52, +0.22%)
+     - 233.81 mW (+0.20, +0.09%)
    * - cell area
      - 666,300 um2
      - 674,202 um2 (+7,902, +1.19%)
+     - 672,459 um2 (+6,159, +0.92%)
    * - equivalence (sign-off ``equiv`` and ``rtl``; ``make eco_checks``)
      - 
-     - pass; EQUIVALENT with the patched RTL in 33 s
+     - pass; EQUIVALENT with the patched RTL
+     - pass; EQUIVALENT with the patched RTL
    * - scan shift, chain lengths
-     - 16 chains, chain 5 621 flops
-     - 16 chains, chain 5 669 flops (the 48 new flops); the others unchanged
+     - 16 chains, chain 4 620 and chain 5 621 flops
+     - chain 5 669 flops (the 48 new flops)
+     - chain 4 668 flops (the 48 new flops); the others unchanged
    * - gate simulation of the bench on both netlists; reset simulation
+     - 24 of 24; pass
      - 24 of 24; pass
      - 24 of 24; pass
    * - coverage, lines and branches
      - 98.488%, 97.758%
      - 98.510%, 97.826%
+     - 98.510%, 97.826%
    * - mutants, default draw, all and control
+     - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
 
 Every class closed in 1.3 stays closed. Setup at ss keeps +0.141 ns of the
-+0.279 ns: the worst path now runs from the noise threshold registers through
-the new noise-cut and mask gates of lane 5. The update loop keeps at least
-+0.090 ns. The two goals on the size of the change are missed. The cones and
-registers themselves take 318 cells; the other 918 are scan enable buffers
-(19), buffers that hold the new loads of nets of the layout (137) and the
-repairs on placed and extracted wires (761), since the 24 mask bits cross the
-block from the configuration block to the lanes' noise cuts. The ECO's stages
-route 1,234 nets, and 1,004 again after the last repairs, and the detailed
-router moves the wires of about 3,800 other nets to clear its markers. Both
-misses stand in ``signoff/pending`` with the attempts of the run record.
++0.279 ns, as in 1.4; on the flow's own extraction (``make eco_timing``) the
+thinnest paths run from the address register through the new read decode
+into ``mask_read`` (+0.006 ns at ss), and the update loop of lane 2 keeps
++0.072 ns (+0.168 ns in 1.3), since the router moved wires of its
+neighbourhood. The cells goal is met: the import takes 155 cells, the scan
+enables 18, the planned repeaters 94, the buffers that hold new loads of
+nets of the layout 46, the repairs on placement estimates 58 and those on
+extracted wires 21. The nets goal is missed: of the 3,170 nets, 541 are the
+ECO's own (392 new, 143 changed, 6 removed) and 2,629 are neighbours whose
+wires the router moved, 2,155 of them within 25 um of an added cell. The
+attempts to keep them (routing with every other net held) are in the run
+record; the miss stands in ``signoff/pending``.

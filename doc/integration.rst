@@ -10,27 +10,28 @@ function, resets and rate change in the Kingaroy-TPP specification. Figures
 here come from the layout of run r34 and its views unless a line names
 another run.
 
-Release 1.4
------------
+Release 1.4.1
+-------------
 
-Release 1.4 adds the register ``TOWER_MASK`` at 0x0028 as an ECO on the
-layout of 1.3 (Kingaroy-TPP tower mask ECO). The ports, their pin shapes and
-the pin order are those of 1.3 (the three pin CSV files of the views are
-byte-identical). ``make eco_views`` builds the views of the ECO's layout into
-``build/eco/views``, and ``make eco_views_diff`` compares them with those of
-1.3:
+Release 1.4.1 adds the register ``TOWER_MASK`` at 0x0028 as an ECO on the
+layout of 1.3 (Kingaroy-TPP tower mask ECO), as 1.4 did, with a smaller
+change. The ports, their pin shapes and the pin order are those of 1.3 (the
+three pin CSV files of the views are byte-identical). ``make eco_views``
+builds the views of the ECO's layout into ``build/eco/views``, and ``make
+eco_views_diff`` compares them with those of 1.3:
 
-- the abstract is that of 1.3 except for two antenna figures of
-  ``ahb_wdata[7]`` (met3 area ratio 10.05 to 10.44, side ratio 49.82 to
-  51.75), because the router moved that port's net to make way for a new
-  wire; this difference is listed in ``signoff/pending``;
-- every Liberty model keeps its pins and arcs. At ss, the clock-to-output of
-  ``ahb_rdata[23:0]`` grows by up to 0.197 ns (``ahb_rdata[10]``, 5.279 to
-  5.476 ns at the smallest load), because each register's output now also
-  feeds the new multiplexer that holds it, and the minimum ``hclk`` period
-  of the model by 0.712 ns
-  (7.216 to 7.928 ns, against the 20 ns of ``hclk``). Every other arc moves by
-  0.060 ns at most (``core_clk`` minimum period), most by under 0.025 ns.
+- the abstract (LEF) is identical to 1.3's; no port net is routed again
+  (in 1.4 the router had moved ``ahb_wdata[7]``, which changed two of its
+  antenna figures);
+- every Liberty model keeps its pins and arcs. At ss and the smallest load,
+  the clock-to-output of ``ahb_rdata[23:0]`` grows by up to 0.063 ns
+  (``ahb_rdata[1]``, 5.266 to 5.329 ns; 0.197 ns in 1.4), the minimum
+  ``core_clk`` period of the model by 0.078 ns (9.830 to 9.908 ns, against
+  the 9.98 ns of ``core_clk``) and that of ``hclk`` by 0.016 ns (7.216 to
+  7.232 ns; 7.928 ns in 1.4). Single table entries move by up to 0.225 ns
+  (``ser_word[81]`` in shift at ss, at one slew and load, 5.575 to 5.796 ns);
+  every other first entry moves by at most 0.045 ns (the setup of ``rst_n``
+  at ss).
 
 The figures of the sections below are those of 1.3 (r34); the ECO's own are in
 the ECO document (Targets and results).

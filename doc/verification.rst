@@ -439,11 +439,11 @@ random start, as the sign-off run s08 did, and 23 of 270 runs of seeds 1 to
 check of release 1.2.1, all 270 pass, and every seed gives one stimulus
 digest on every build and start (``scripts/bench_seeds.py``, run t17).
 
-Release 1.4: the tower mask
----------------------------
+Releases 1.4 and 1.4.1: the tower mask
+--------------------------------------
 
-The testbench of release 1.4 is that of 1.3 with the patch of the tower mask
-ECO (``eco/tower_mask.patch``, Kingaroy-TPP tower mask ECO), which make
+The testbench of releases 1.4 and 1.4.1 is that of 1.3 with the patch of the
+tower mask ECO (``eco/tower_mask.patch``, Kingaroy-TPP tower mask ECO), which make
 applies to a copy under ``build/eco/src``. ``tb/`` itself stays as it was
 locked.
 
@@ -489,7 +489,13 @@ patched synthesis and on the ECO's final netlist (24 of 24, e02). Seeds 1 to
 netlists, from all four starts, both for the layout of r34 (270 runs, on the
 builds of s16) and for the ECO's (270 runs, on the builds of e02), each seed
 with one stimulus digest on every build and start
-(``scripts/bench_seeds.py``).
+(``scripts/bench_seeds.py``). On the smaller ECO of 1.4.1 (run e13) the same
+figures hold: coverage 98.51 % and 97.83 %, mutants 29 of 30 and 19 of 20,
+gate simulation 24 of 24 on the patched synthesis and the final netlist, the
+four-state reset simulation of the final netlist passes (``make
+eco_checks``), and seeds 1 to 30 pass on the RTL, synthesized and final
+netlists from all four starts (270 runs, seed 1's digest c515f2aac33f500f as
+on e02).
 
 Not checked: the exact crossing at which a write reaches each tower (the
 window above accepts either value; 425 of 963 frames of the combined run

@@ -1,12 +1,12 @@
-e03 to e06: the size of the tower mask ECO
+e03 to e13: the size of the tower mask ECO
 ==========================================
 
 The tower mask ECO of release 1.4 (e02) passes every check of its
 configuration but its own goals on the size of the change: 1,236 cells added
 against 398, and 5,667 nets routed again against 1,473. This record accounts
-for those figures by cause, and gives the attempts at a smaller change. None
-of the attempts yet closes timing and the electrical limits, so the layout of
-the released flow stays that of e02, and the goals stay listed.
+for those figures by cause, gives the attempts at a smaller change, and ends
+with the layout of release 1.4.1 (e13): 392 cells added, the cells goal met,
+and 3,170 nets routed again, the nets goal still missed and listed.
 
 The release's own configuration was run whole again the same day
 (``signoff run signoff/kingaroy_tpp.toml -j 8 --record``, s18, 27 minutes):
@@ -198,3 +198,189 @@ wires that the routing detours around held wiring, after the last repair has
 seen them; a route after the last repair leaves slews that no repair sees; and
 the repairs on extracted wires still add 165 cells. The nets goal is met in
 e06 (1,079 against 1,473); the cells goal is not (563 against 398).
+
+Attempts e07 to e12
+-------------------
+
+Where e06's cells went. Of its 563 cells, 110 were repeaters, 38 of them on
+the read-back alone: the 24 mask registers sat at x = 1,380 to 1,850 um, the
+loads of the lanes having pulled them east, while the ORs of the read data lie
+at 760 to 1,220 um, and the write data came from the AHB end at x = 30 um on
+new wires, since the copies of ``hs_wdata`` that run along the band were not
+found (their repeater chains pass through ``bufinv`` cells, which the search
+for copies did not follow). Each run had a repeater beside its driver, even
+beside a register. A sign-off timing of e06 with its own SPEF gives the reach
+of each driver at ss: an ``sdfxtp_4`` reaches 0.37 to 0.40 ns of slew at 300 um
+of wire, a ``buf_8`` about 0.7 ps per um and a ``buf_16`` about 0.4 ps per um
+(0.28 ns at 680 um, against 0.42 ns for a ``buf_8``).
+
+Fixes, from e07 on (commit 2a0a99f of the development branch, then the
+released flow):
+
+- the mask registers start together at (1,300, 620) um, a stretch of the band
+  between the read multiplexer and lane 1 where 47% of the sites are taken in
+  120 um windows, against 63% at the read multiplexer, and take their sites
+  before the gates of their cones, which then start from where the registers
+  are; the read-back registers follow their ORs;
+- the search for copies of a net passes ``bufinv`` (inverting) and
+  ``bufbuf`` and delay cells, so the write data joins the copy of
+  ``hs_wdata`` nearest each register;
+- a new driver takes the first 300 um of its long wire itself; ``buf_16``
+  repeaters follow every 800 um; new loads farther than 300 um from an old
+  driver start with a repeater beside it;
+- a last round after the last route mends the slew and capacitance limits
+  alone, and its changes are routed in turn.
+
+The held routing did not survive these layouts. With the same placement, e07
+routed every other net held: the repeater nets ran at a median 1.50 times
+their half-perimeter and up to 4.9 times, the band between the macro rows
+being the only way along the block for horizontal wires, and the repairs
+after routing added 295 cells. e09 routed the same front end with the
+router's incremental route, as release 1.4 did, and closed every quick check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Cells added
+     - Nets routed again
+     - Result of the quick sign-off
+   * - e07: registers at the planned point, held routing
+     - 685
+     - 1,287
+     - setup -1.28 ns (``hs_addr[6]`` to ``mask_read[9]``, the decode
+       crossing the block on detoured wires), 34 slew pins over at ss
+   * - e07 with the last limits round, held routing
+     - 715
+     - 3,496
+     - the held route of that round left 1,038 markers and released 3,110
+       nets, a clock net among them (antenna fail); setup -1.81 ns
+   * - e08: registers at the decode (1,650, 600), held routing
+     - 755
+     - 3,173
+     - setup -4.91 ns, 259 slew pins over
+   * - e09: e07's front end, incremental routing
+     - 400
+     - 3,272
+     - frozen, routing, antenna, slack and electrical pass; setup +0.032 ns
+   * - e10: six new registers to a scan enable buffer
+     - 402
+     - 3,248
+     - not signed off (the repairs after routing took the two cells back)
+   * - e11: and loads within 100 um joined to nets of the layout without a
+       buffer
+     - 392
+     - 3,164
+     - 7 scan enable pins of ``mask_read`` at 0.556 ns of slew at ss (six on a
+       ``buf_4``); all else passes
+   * - e12: slew margin 5% on placement estimates
+     - 
+     - 
+     - stopped: the margin, given on the command line, reached the flow's own
+       stages; the flow was rebuilt from ``cts_repair`` with its settings, and
+       its final DEF came back byte-identical (md5 fb42476f)
+   * - e13: six to a ``buf_8``
+     - 392
+     - 3,170
+     - all five quick checks pass; setup +0.141 ns, hold +0.084 ns
+
+The 2,629 neighbours that the router moves in e13 lie mostly beside new cells
+(2,155 within 25 um): the detailed router moves their wires to reach the new
+pins in the full band. Holding them (e03 to e08) cost detours that no repair
+closed, so the nets goal stays missed and listed with its cause.
+
+The layout of release 1.4.1 (e13)
+---------------------------------
+
+``make eco_layout`` on the released flow (commit a98f947, THREADS 6, 4 min
+22 s; a second clean build gave the same final DEF, md5 2c66fb6a), then
+``signoff run signoff/kingaroy_tpp_mask.toml -j 8 --record`` (34 minutes):
+
+::
+
+    PASS  frozen       7 of 7 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  slack        72 of 72 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  goals        6 of 7 items passed
+            fail nets_rerouted: 3170 (at most 1473) [open: ...]
+    SIGNOFF OPEN kingaroy_tpp_mask (not signed off): 29 passed; open: goals
+
+``make eco_account``:
+
+::
+
+    cells_added 392
+    cells_removed 6
+    stage import: 155 cells (48 sdfxtp_4, a22o_1 20, or2_1 18, a32o_1 16, a221o_2 11, ...)
+    stage scan: 18 cells: buf_8 18
+    stage repeat: 94 cells: buf_16 94
+    stage repair: 104 cells: buf_4 75, buf_6 10, buf_2 5, buf_1 4, ...
+    stage fix: 20 cells: buf_4 8, buf_2 4, buf_6 4, buf_1 4
+    stage fix_shift: 0 cells
+    stage fix_limits: 1 cells: buf_4 1
+    nets_changed 2772 (of 73677 nets of the start), new nets 392
+      listed for routing by an ECO stage: 142
+      pins changed, not listed: 1
+      neighbours moved by the router: 2629
+      neighbours with wiring   0-25 um from an added cell: 2155
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e02 (1.4)
+     - e13 (1.4.1)
+   * - cells added (goal 398)
+     - 1,236
+     - 392
+   * - nets routed again (goal 1,473)
+     - 5,667
+     - 3,170
+   * - neighbours moved by the router
+     - 3,730
+     - 2,629
+   * - cells removed
+     - 317
+     - 6
+   * - setup at ss, functional; update loop (``make eco_timing``)
+     - +0.141; +0.090 to +0.226 ns
+     - +0.141; +0.072 to +0.214 ns
+   * - hold at ff, functional; shift
+     - +0.086, +0.101 ns
+     - +0.084, +0.100 ns
+   * - clock-pin slew at tt
+     - 143.2 ps
+     - 145.8 ps
+   * - power at tt; cell area
+     - 234.13 mW; 674,202 um2
+     - 233.81 mW; 672,459 um2
+   * - abstract against 1.3
+     - two antenna figures of ``ahb_wdata[7]``
+     - identical (no port net routed again)
+
+Own checks on e13's layout (``make eco_*``, THREADS 4): equivalence with the
+patched RTL EQUIVALENT, scan shift on 16 chains (chain 4 668 flops, 620 in
+1.3, the others unchanged), reset and rate switch pass; clock reports pass in
+every mode with nothing pending (insertion 4.078 and 4.279 ns, skew 0.455
+and 0.533 ns, duty cycle 0.200 ns at ss); ``check_layout`` 8 of 8; timed rate
+switch at ss and ff pass; views and ``views_compare`` pass (6 models within
+0.008 ns of the flat layout); ``eco_views_diff`` passes with the LEF
+identical, so its pending row came off (it failed first with the row still
+listed and nothing under it). ``make views_model_error
+VIEWS=build/eco/views VIEWS_SOURCE=build/eco/eco_final``: model minus flat
+from -0.25 to 0.83 ps on input arcs and from -6.88 to 7.88 ps on output arcs,
+as on 1.3's views. ``make eco_mask_paths`` is in the ECO document (The
+repeater plan).
+
+Seeds 1 to 30 of ``random_resets`` on e13's builds (``scripts/bench_seeds.py
+--test random_resets --seeds 1 30 --jobs 4``, the patched RTL bench, the
+patched synthesis and the ECO's final netlist, all four starts): 270 runs, 0
+failures, every seed with one stimulus digest on every build and start (seed
+1: c515f2aac33f500f, as on e02).
+
+The release's own configuration was run whole again after e13
+(``signoff run signoff/kingaroy_tpp.toml -j 8 --record``, s19, 31 minutes):
+``SIGNOFF PASS``, 29 passed, its figures equal to s14 and s18. ``git diff
+db1af8c -- rtl constraints tb flow/scripts flow/config.mk flow/eco`` is empty.

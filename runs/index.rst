@@ -592,3 +592,93 @@ standard-cell area.
      - 0 (sign-off routing)
      - 563 added, 1,079 nets; 98 slew pins over, 1 antenna net
      - `The size of the tower mask ECO <e03_eco.rst>`_
+   * - e07
+     - 2a0a99f (branch eco-held-route)
+     - ECO, mask registers at a planned point, buf_16 repeaters, held routing; quick sign-off, not released
+     - -1.277 (ss)
+     - -36.11
+     - +0.087
+     -
+     - 0 (sign-off routing)
+     - 685 added, 1,287 nets; 34 slew pins over
+     - `The size of the tower mask ECO <e03_eco.rst>`_
+   * - e07b
+     - 2a0a99f (branch eco-held-route)
+     - as e07 with a last limits round, held routing; quick sign-off, not released
+     - -1.807 (ss)
+     - -108.0
+     - +0.088
+     -
+     - 0 (sign-off routing)
+     - 715 added, 3,496 nets; antenna fail on a released clock net
+     - `The size of the tower mask ECO <e03_eco.rst>`_
+   * - e08
+     - 2a0a99f (branch eco-held-route)
+     - as e07b, registers at the decode; quick sign-off, not released
+     - -4.909 (ss)
+     - -369.2
+     - +0.088
+     -
+     - 0 (sign-off routing)
+     - 755 added, 3,173 nets; 259 slew pins over
+     - `The size of the tower mask ECO <e03_eco.rst>`_
+   * - e09
+     - 2a0a99f (branch eco-held-route)
+     - e07b's front end with incremental routing; quick sign-off
+     - +0.032 (ss)
+     - 0
+     - +0.084
+     -
+     - 0 (sign-off routing)
+     - 400 added, 3,272 nets
+     - `The size of the tower mask ECO <e03_eco.rst>`_
+   * - e10
+     - 2a0a99f (working tree, branch eco-held-route)
+     - as e09, six registers to a scan enable buffer; layout only
+     -
+     -
+     -
+     -
+     -
+     - 402 added, 3,248 nets
+     - `The size of the tower mask ECO <e03_eco.rst>`_
+   * - e11
+     - 2a0a99f (working tree, branch eco-held-route)
+     - as e10, near loads joined without a buffer; quick sign-off
+     - +0.173 (ss)
+     - 0
+     - +0.086
+     -
+     - 0 (sign-off routing)
+     - 392 added, 3,164 nets; 7 scan enable pins over
+     - `The size of the tower mask ECO <e03_eco.rst>`_
+   * - e12
+     - 2a0a99f (working tree, branch eco-held-route)
+     - stopped: a slew margin on the command line reached the flow; flow rebuilt byte-identical (fb42476f)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `The size of the tower mask ECO <e03_eco.rst>`_
+   * - e13
+     - a98f947 (working tree: pending list)
+     - ECO of release 1.4.1, whole sign-off run, SIGNOFF OPEN (29 passed; nets goal listed)
+     - +0.141 (ss)
+     - 0
+     - +0.084 (ff)
+     - 0
+     - 0 (KLayout: none)
+     - 392 added, 3,170 nets; 39,767, 672,459 (sign-off, ECO)
+     - `The size of the tower mask ECO <e03_eco.rst>`_
+   * - s19
+     - e784825 (working tree: documents, pending list)
+     - whole sign-off run of 1.3's configuration again, SIGNOFF PASS (29)
+     - +0.279 (ss)
+     - 0
+     - +0.081 (ff)
+     - 0
+     - 0 (KLayout: none)
+     - figures as s14
+     - `The size of the tower mask ECO <e03_eco.rst>`_
