@@ -682,3 +682,13 @@ standard-cell area.
      - 0 (KLayout: none)
      - figures as s14
      - `The size of the tower mask ECO <e03_eco.rst>`_
+   * - s20
+     - 7404158 (clean clone)
+     - release run of 1.4.1: make signoff, SIGNOFF PASS (1.3) and SIGNOFF OPEN (ECO, nets goal listed)
+     - +0.279 (ss, 1.3); +0.141 (ss, ECO)
+     - 0
+     - +0.081 (ff, 1.3); +0.084 (ff, ECO)
+     - 0
+     - 0 (KLayout: none)
+     - 39,767, 672,459 (sign-off, ECO)
+     - `Release run of 1.4.1 from a clean checkout <s20_release.rst>`_
