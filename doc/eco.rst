@@ -109,8 +109,9 @@ database of 1.3 that saves a database of its own:
        (``scripts/eco_cones.py``).
    * - ``eco_place``
      - Fill is removed. The 24 mask registers start together at (1,300, 620)
-       um, in the band between the read multiplexer and lane 1 where the
-       floorplan left the fewest sites taken, and take their sites first.
+       um, in the band between the read multiplexer and lane 1, where fewer
+       sites are taken (47% in 120 um windows against 63% at the read
+       multiplexer), and take their sites first.
        Every other new cell starts at the weighted median of its neighbours,
        its loads counting eight times its drivers; the patches start beside
        the net that they split. Each new cell takes the nearest site whose
