@@ -154,13 +154,18 @@ if {$::env(ECO_TIMING_REPAIR)} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
 
+# cells that this stage added, resized or moved
+proc changed {inst} {
+  set name [$inst getName]
+  return [expr {![info exists ::before($name)] || $::before($name) ne [[$inst getMaster] getName]
+    || $::site($name) ne [$inst getLocation] || $name in $::isolation_buffers}]
+}
+
 # new, resized and moved cells find sites that leave their pins reachable;
 # the rest stay, since their nets are not routed again
 set moving {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && (![info exists before($name)] || $before($name) ne [[$inst getMaster] getName]
-      || $site($name) ne [$inst getLocation] || $name in $isolation_buffers)} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [changed $inst]} {
     lappend moving $inst
   }
 }
@@ -191,8 +196,7 @@ set touched {}
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists before($name)] || $before($name) ne [[$inst getMaster] getName] || $site($name) ne [$inst getLocation]
-      || $name in $isolation_buffers} {
+  if {[changed $inst]} {
     if {![info exists before($name)]} {
       lappend repaired $name
     }
