@@ -161,6 +161,14 @@ $(ECO)/eco_final/$(DESIGN).gds: $(ECO)/eco_final/$(DESIGN).odb $(FLOW_SCRIPTS)/g
 
 eco_layout: eco_gds
 
+# picture of the ECO's routed layout, as routed_picture draws the release's
+.PHONY: eco_picture
+eco_picture: $(ECO)/eco_final/routed.png
+
+$(ECO)/eco_final/routed.png: $(ECO)/eco_final/$(DESIGN).odb $(FLOW_SCRIPTS)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO)/eco_final/$(DESIGN).def PICTURE_FILE=$@ PICTURE_RESOLUTION=5 PICTURE_WIRES=1 \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) $(FLOW_SCRIPTS)/picture.tcl > $(ECO)/eco_final/picture.log 2>&1
+
 # the [frozen] table of the ECO's sign-off configuration, from the reports of
 # the import and placement; eco_frozen_check fails where the committed table
 # differs from the one that the layout gives
