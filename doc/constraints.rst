@@ -167,8 +167,8 @@ Exceptions and case analysis
    * - switch leg gates held
      - functional
      - The live leg's enable is held at 1 and the other at 0, so ``fmt_clk``
-       is one clock through the OR and no clock path runs through the enable
-       flops.
+       is one clock through the output NAND and no clock path runs through the
+       enable flops.
    * - ``scan_mode`` = 1, ``scan_en`` = 1
      - ``shift``
      - ``scan_clk`` drives every tree and every chain shifts. The switch stays

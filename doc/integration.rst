@@ -257,9 +257,10 @@ Scan
 The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
 91 to 621 flops long (8,921 in all), shifted at 20 MHz on ``scan_clk`` with
 ``scan_mode`` and ``scan_en`` high. The switch enable flops are the only flops
-outside the chains. ``scan_mode`` must change only while every clock is low,
-and ``rst_n`` must be asserted after it falls (Kingaroy-TPP specification,
-Clocks). Capture is not a timed mode (constraints document, Scan
+outside the chains. ``scan_mode`` must change only while every clock is low.
+``rst_n`` and ``hresetn`` must both be asserted after it falls, and the tables
+loaded again, since a shift leaves every register and the tables undefined
+(Kingaroy-TPP specification, Clocks). Capture is not a timed mode (constraints document, Scan
 capture).
 
 Power grid

@@ -176,8 +176,9 @@ An ERROR response takes the two cycles of AHB-Lite: ``ahb_resp`` high with
 
 An ERROR transfer changes nothing. Read data of an ERROR transfer is not
 specified. ``ahb_rdata`` changes only during the data phase of a read that
-has crossed into the core, and holds through writes, idle cycles, local ERROR
-responses and resets of either domain. If ``hresetn`` falls during the data
+has crossed into the core, and holds through writes, idle cycles, ERROR
+responses for the size, the alignment or a core in reset, and resets of either
+domain. If ``hresetn`` falls during the data
 phase of a read, ``ahb_rdata`` keeps from that moment the value it shows
 then: the word loaded at an earlier edge of the data phase, or the value
 before it. ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY.
@@ -209,7 +210,8 @@ Address map
      - read, write
      - 0
      - write 1 to bit 0 to start a refresh pass (ignored while busy);
-       bit 0 reads ``busy``, bits 24:16 read the next word address
+       bit 0 reads ``busy``, bits 24:16 read the address of the next word
+       to copy, 0 when no pass is in progress
    * - 0x000C
      - ``NOISE``
      - read, write
@@ -254,8 +256,9 @@ Address map
 Register fields that are not listed read as 0 and ignore writes. A register
 write takes effect at the core edge that completes it: the register holds the
 new value from that edge, and a register that loads at the same edge still
-uses the old one. Frames of crossings that were in the pipeline then may be
-computed partly with the old and partly with the new value.
+uses the old one. Frames and average updates of crossings that were in the
+pipeline then may be computed partly with the old and partly with the new
+value, field by field; each update reads and writes one word.
 
 While bit t of ``TOWER_MASK`` is 1, e(n) of tower t is 0, as if below the
 noise threshold (Kingaroy-TPP specification, Gain and noise cut). Its
@@ -281,6 +284,9 @@ Requests that meet
      - Returns the value before that update.
    * - AHB read of an averages word written by an update at an earlier edge
      - Returns the updated value.
+   * - AHB write to an averages word after a write that clears ``update_enable``
+     - Updates read before the completing edge are written first; the word
+       holds the AHB value.
    * - AHB write to a pedestal word that a subtraction reads in the same frame
      - The write lands at the edge of slot 4; subtraction reads in slots 0 to 3 of
        that frame see the old value, later frames the new one.
@@ -327,8 +333,9 @@ Resets at the interface
    * - AHB transfer starting 6 or more ``hclk`` cycles after ``rst_n`` rises
      - carried out; registers read their reset values
    * - ``hresetn`` asserted during an AHB transfer
-     - The transfer is abandoned. A write that the core had not carried out is
-       dropped; one it had carried out stays.
+     - The transfer is abandoned. The core can still carry out a write up to
+       the third ``core_clk`` edge after ``hresetn`` falls; later it is
+       dropped.
    * - AHB transfer starting in the first or second ``hclk`` cycle after
        ``hresetn`` rises
      - ignored, with a zero-wait OKAY, because the slave leaves reset through a
@@ -340,7 +347,7 @@ Resets at the interface
    * - samples while ``rst_n`` is asserted
      - dropped
    * - ``ser_valid`` while ``rst_n`` is asserted and until the running state
-     - low
+     - low from the third ``fmt_clk`` edge after ``rst_n`` falls
 
 After ``rst_n`` the configuration registers hold their reset values, so updates
 are disabled, the rate is 10.24 Gb/s and no tower is masked. The tables keep their contents.

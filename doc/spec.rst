@@ -59,7 +59,7 @@ Clocks
      - ``bc2x_clk`` (10.24 Gb/s) or ``bc_clk`` (5.12 Gb/s) through the switch
      - output stage
    * - ``hclk``
-     - 20.000
+     - 20.000 or longer
      - asynchronous to all
      - AHB-Lite slave
    * - ``scan_clk``
@@ -86,8 +86,9 @@ rate register in the core domain through a ``bc_clk`` register. In
 are the only flops outside the scan chains.
 
 ``scan_mode`` is static. It must change only while ``scan_clk`` and the
-functional clocks are low, and ``rst_n`` must be asserted after it falls and
-before functional operation. When ``scan_mode`` falls, both legs of every test
+functional clocks are low. ``rst_n`` and ``hresetn`` must both be asserted after
+it falls and before functional operation, and the tables loaded again, since a
+shift leaves every register and the tables undefined. When ``scan_mode`` falls, both legs of every test
 multiplexer are closed for the delay of ``u_scan_mode_inv``, and a clock that
 is high at that moment would see an extra falling edge.
 
@@ -241,7 +242,8 @@ and "clamp" limits to the given range.
 Bunch counter
   The crossing captured with ``dig_bcr`` high has bunch number 0. Every other
   crossing has the previous crossing's number plus one, and 3,563 is followed
-  by 0. The counter starts at 0 after reset.
+  by 0. The counter is 0 while the ``bc_clk`` domain is in reset, so the first
+  crossing that it captures after reset has bunch number 1.
 
 Train position
   The filled-bucket mask holds one bit for each bunch number b, bit b[2:0] of
@@ -395,7 +397,8 @@ of slot 1 and written on pedestals port 0 at the edge of slot 4 of the same
 frame. An AHB access takes the slot, and that refresh step waits for the next
 frame. A pass takes 512
 frames (1,024 crossings) without AHB traffic. ``REFRESH.busy`` is high from the
-write until the last word is written.
+write until the last word is written. ``rst_n`` ends a pass; the words written
+stay, the one written at the edge at which the reset acts included.
 
 Output frames
 -------------
@@ -403,7 +406,8 @@ Output frames
 At 10.24 Gb/s a crossing's frame is two 112-bit words, word 0 then word 1, on
 consecutive ``fmt_clk`` edges. At 5.12 Gb/s it is one word. ``ser_first`` is
 high with the first word of each crossing, and ``ser_valid`` with every word of
-a valid crossing.
+a valid crossing. The content of ``ser_word`` and ``ser_first`` while
+``ser_valid`` is low is not specified.
 
 .. list-table:: 10.24 Gb/s frame
    :header-rows: 1
@@ -444,7 +448,7 @@ a valid crossing.
      - 0
 
 The bunch-0 marker is high in the frame of the crossing whose bunch number is
-0. The content of ``ser_word`` while ``ser_valid`` is low is not specified.
+0.
 
 Latency
 ~~~~~~~
@@ -515,17 +519,20 @@ reset.
 A reset shorter than its minimum leaves the state undefined.
 
 While ``rst_n`` is asserted, samples on the digitizer bus are dropped,
-``ser_valid`` is low, and an AHB access to the block gets an ERROR response.
-While ``hresetn`` is asserted the AHB slave ignores the bus, and a request that
-it had raised and the core had not yet carried out is dropped.
+``ser_valid`` is low from the third ``fmt_clk`` edge after ``rst_n`` falls, and
+an AHB access to the block gets an ERROR response. While ``hresetn`` is
+asserted the AHB slave ignores the bus, and a request that it had raised and
+the core had not yet carried out is dropped. The core can still carry out a
+write up to the third ``core_clk`` edge after ``hresetn`` falls; later it is
+dropped.
 
 Running state
 ~~~~~~~~~~~~~
 
 After ``rst_n`` the core enters the running state when the slot counter has
 locked (which needs the ``bc_clk`` domain out of reset), five crossings have
-then filled the filter history, and a crossing with ``dig_bcr`` high has been
-copied into the core. Counting the crossings copied after the lock from 1, the
+then filled the filter history, and a copied crossing shows that a crossing
+with ``dig_bcr`` high has been captured since reset. Counting the crossings copied after the lock from 1, the
 first valid crossing is the sixth, or the first later one whose copy shows
 that a crossing with ``dig_bcr`` high has been captured since reset (that
 crossing or an earlier one). Every crossing after the first valid one is valid.
