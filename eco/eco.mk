@@ -208,7 +208,7 @@ eco_check_layout: $(ECO_FINAL)/$(DESIGN).odb
 	  CHECK_LAYOUT_SPEF_DIR=$(ECO_FINAL) CHECK_LAYOUT_DRC=$(ECO)/eco_route/drc.rpt
 
 eco_check_switch_timed: $(ECO_FINAL)/$(DESIGN).odb
-	@$(MAKE) --no-print-directory check_switch_timed TIMED=$(ECO)/timed TIMED_FROM=$(ECO_FINAL)
+	@$(MAKE) --no-print-directory check_switch_timed TIMED=$(ECO)/timed TIMED_FROM=$(ECO_FINAL) TIMED_CHECK=eco_check_switch_timed
 
 # hand-off views of the ECO's layout, and their changes against the release's
 eco_views: $(ECO_FINAL)/$(DESIGN).odb

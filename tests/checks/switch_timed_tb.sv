@@ -12,6 +12,11 @@ module switch_timed_tb;
   localparam realtime CLOCK_START = 2 * BC_PERIOD;
   localparam realtime MIN_PHASE = BC2X_PERIOD / 2;
   localparam realtime TOLERANCE = 0.001;
+  // no fmt_clk pulse may be narrower than half the faster period (Kingaroy-TPP
+  // requirements, Hand-off)
+  localparam realtime HIGH_FLOOR = MIN_PHASE;
+  // a high phase is held to the floor to the simulation's time step
+  localparam realtime FLOOR_TOLERANCE = 1.0e-6;
   // a steady phase may lie this far from half the period (Kingaroy-TPP
   // specification, Clocks)
   localparam realtime DUTY_LIMIT = 0.3;
@@ -226,12 +231,33 @@ module switch_timed_tb;
   endfunction
 
   // fmt_clk phases
-  // the clock path rises and falls at slightly different delays, which
-  // shortens one steady phase at a register, so every phase after the first
-  // rate write is held to half a bc2x_clk period or to the steady phase of its
-  // kind at 10.24 Gb/s before that write, whichever is shorter. No phase from
-  // the release of rst_n on may be shorter than half the period less the duty
-  // cycle limit.
+  // every high phase from the release of rst_n on is held to half a bc2x_clk
+  // period. The clock path rises and falls at slightly different delays,
+  // which lengthens or shortens the steady low phase at a register, so a low
+  // phase after the first rate write is held to half the period or to the
+  // steady low phase at 10.24 Gb/s before that write, whichever is shorter,
+  // and one before that write to half the period less the duty cycle limit.
+  // +listed_high_phase=NS names the shortest high phase that the pending list
+  // accepts as a miss of the floor at this corner: a high phase under the
+  // floor and not more than 1 ps under that figure is reported as a listed
+  // miss, a shorter one fails; without it no miss is accepted
+  realtime listed_high_phase = HIGH_FLOOR;
+  bit high_listed = 0;
+  int listed_misses = 0;
+  realtime shortest_listed = 1.0e9;
+  string shortest_listed_point = "";
+
+  initial begin
+    if ($value$plusargs("listed_high_phase=%f", listed_high_phase)) begin
+      high_listed = 1;
+      if (listed_high_phase <= 0.0 || listed_high_phase >= HIGH_FLOOR) begin
+        $fatal(1, "listed_high_phase %0.4f ns is not a miss of the %0.4f ns floor", listed_high_phase, HIGH_FLOOR);
+      end
+      $display("high phases from %0.4f ns up to the %0.4f ns floor are accepted as the listed miss",
+               listed_high_phase, HIGH_FLOOR);
+    end
+  end
+
   bit reference_open = 1;
   realtime last_change [POINTS];
   logic last_value [POINTS];
@@ -268,10 +294,18 @@ module switch_timed_tb;
       automatic int kind = last_value[point];
       automatic realtime limit = reference[point][kind] > MIN_PHASE ? MIN_PHASE : reference[point][kind];
       if (reference_open) limit = MIN_PHASE - DUTY_LIMIT;
+      if (kind) limit = HIGH_FLOOR;
       if (reference_open && length < reference[point][kind]) reference[point][kind] = length;
-      if (length < limit - TOLERANCE) begin
-        fail($sformatf("fmt_clk %s phase of %0.4f ns at %s, shorter than %0.4f ns", kind ? "high" : "low",
-                       length, point_names[point], limit));
+      if (kind && high_listed && length < HIGH_FLOOR - FLOOR_TOLERANCE && length >= listed_high_phase - TOLERANCE) begin
+        listed_misses++;
+        if (length < shortest_listed) begin
+          shortest_listed = length;
+          shortest_listed_point = point_names[point];
+        end
+      end else if (length < limit - (kind ? FLOOR_TOLERANCE : TOLERANCE)) begin
+        fail($sformatf("fmt_clk %s phase of %0.4f ns at %s, shorter than %0.4f ns%s", kind ? "high" : "low",
+                       length, point_names[point], limit,
+                       kind && high_listed ? $sformatf(" and than the listed %0.4f ns", listed_high_phase) : ""));
       end
       if (length < shortest[point][kind]) shortest[point][kind] = length;
       if (length < MIN_PHASE - TOLERANCE) short_of_spec[point]++;
@@ -779,9 +813,9 @@ module switch_timed_tb;
     $display("%0d rate changes and %0d resets, %0d frames with %0d bunch-0 markers and %0d with a sum above 0",
              switches, resets, frames, markers, busy_frames);
     for (int point = 0; point < POINTS; point++) begin
-      $display("fmt_clk at %s: shortest high %0.4f ns, low %0.4f ns; steady 10.24 Gb/s high %0.4f ns, low %0.4f ns, floor %0.4f ns; %0d of %0d phases under %0.4f ns",
-               point_names[point], shortest[point][1], shortest[point][0], reference[point][1], reference[point][0],
-               MIN_PHASE - DUTY_LIMIT, short_of_spec[point], phases[point], MIN_PHASE);
+      $display("fmt_clk at %s: shortest high %0.4f ns (floor %0.4f ns), low %0.4f ns; steady 10.24 Gb/s high %0.4f ns, low %0.4f ns; %0d of %0d phases under %0.4f ns",
+               point_names[point], shortest[point][1], HIGH_FLOOR, shortest[point][0], reference[point][1],
+               reference[point][0], short_of_spec[point], phases[point], MIN_PHASE);
       if (reference[point][0] > 1.0e8 || reference[point][1] > 1.0e8) begin
         fail($sformatf("no steady phases at %s", point_names[point]));
       end
@@ -827,7 +861,14 @@ module switch_timed_tb;
     if (frames < (SWITCHES + RESETS_PLANNED) * FRAMES_AFTER_CHANGE) fail("fewer frames judged than planned");
     if (busy_frames < SWITCHES * FRAMES_AFTER_CHANGE) fail("fewer frames with a sum above 0 than planned");
     if (errors > 0) $fatal(1, "timed rate switch failed with %0d errors", errors);
-    $display("timed rate switch passed");
+    if (listed_misses > 0) begin
+      $display("FAIL high_phase: %0d fmt_clk high phases under the %0.4f ns floor, the shortest %0.4f ns at %s, listed as pending down to %0.4f ns",
+               listed_misses, HIGH_FLOOR, shortest_listed, shortest_listed_point, listed_high_phase);
+      $display("timed rate switch passed but for the listed high phase miss");
+    end else begin
+      if (high_listed) $display("every high phase meets the %0.4f ns floor: the pending row is no longer needed", HIGH_FLOOR);
+      $display("timed rate switch passed");
+    end
     $finish;
   end
 
