@@ -398,29 +398,40 @@ at four leaf registers from the west to the east end of the south band.
 
    * - Observed
      - Requirement
-   * - high and low phases at the switch output and the leaves, from the
-       release of ``rst_n`` to the first rate write
+   * - high phases at the switch output and the leaves, from the release of
+       ``rst_n``
+     - at least 6.2375 ns, half the ``bc2x_clk`` period, to the simulation's
+       time step
+   * - low phases, from the release of ``rst_n`` to the first rate write
      - at least 5.9375 ns, half the period less the duty-cycle limit of 0.3 ns
-   * - the same, after the first rate write
-     - at least the lesser of 6.2375 ns and the steady 10.24 Gb/s phase of
-       the same kind at the same point
+   * - low phases after the first rate write
+     - at least the lesser of 6.2375 ns and the steady 10.24 Gb/s low phase at
+       the same point
    * - ``ser_valid``
      - high again within four crossings of the end of the rate write, and
        every bunch-0 marker in the right frame
    * - timing checks of the cell models
      - none, but at the first stage of a synchronizer
 
-The rule after the first write is relative because the clock path rises and
-falls at slightly different delays, so that one of the steady phases at
-10.24 Gb/s is already shorter than 6.2375 ns. A switch that cuts a phase still
-fails it, and the floor of 5.9375 ns holds the steady phases themselves. On the layout of
-r34 at ss the steady 10.24 Gb/s phases at the leaves are 6.14 to 6.18 ns high
-and 6.29 to 6.33 ns low, so the low phase lies 0.35 ns and the high phase
-0.20 ns above the floor. At ff they are 6.18 to 6.20 ns high and 6.28 to
-6.30 ns low. ``check_switch_timed_bad`` runs the bench on the rising-edge
-mutant of ``u_clocks.enable_bc2x`` and on an SDF that delays that enable by
-5.5 ns, each of which must fail on a short high phase, and on an SDF that
-delays the rise of the switch output by 0.4 ns, which must fail on the floor.
+The floor of the high phase is the requirement's: no ``fmt_clk`` pulse
+narrower than half the faster period. The rule for low phases after the first
+write is relative, because the clock path rises and falls at slightly
+different delays, so that the steady low phase at 10.24 Gb/s can already lie
+under 6.2375 ns; a switch that cuts a phase still fails it. A high phase under
+the floor fails the check unless ``signoff/pending`` holds the row
+``check_switch_timed.high_phase`` (``eco_check_switch_timed.high_phase`` on
+the ECO's layout) whose reason opens with the shortest high phase of the
+corner, as ``shortest high phase ss 6.142 ns, ff 6.176 ns``
+(``scripts/timed_pending.py``). The bench then accepts high phases down to
+1 ps under that figure, reports ``FAIL high_phase`` with the count and the
+shortest phase, and ends with ``timed rate switch passed but for the listed
+high phase miss``; a shorter phase still fails, and so does a row without
+figures. ``check_switch_timed_bad`` runs the bench at ss, with the pending
+list's figure in force, on the rising-edge mutant of ``u_clocks.enable_bc2x``
+and on an SDF that delays that enable by 5.5 ns, each of which must fail on a
+short high phase, and on SDFs that delay the rise of the switch output by
+0.4 ns and by 0.1 ns, which must fail on the 6.2375 ns floor; a pending row
+without figures must fail to read.
 
 Layout gate
 -----------
