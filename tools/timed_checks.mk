@@ -57,14 +57,15 @@ check_switch_timed_ss check_switch_timed_ff: check_switch_timed_%: $(TIMED)/%/$(
 	@$(call timed_listed,$*); \
 	$(call timed_run,$(TIMED)/$*/switch,$(TIMED_NETLIST),$<,$(timed_side_$*),$$listed)
 
-# at the slow corner, with the pending list's figure for it: the bc2x enable
-# flop clocked on the rising edge, and its clock-to-output delay made 5.5 ns
-# longer, so that its enable moves inside a high phase; the switch output
-# rising 0.4 ns late, and 0.1 ns late, which shortens every steady high phase
-# by as much; a pending row whose reason gives no figure
+# with the pending list's figure for the corner: at ss the bc2x enable flop
+# clocked on the rising edge, and its clock-to-output delay made 5.5 ns
+# longer, so that its enable moves inside a high phase, and the switch output
+# rising 0.4 ns late; at ff, where the high phase lies nearest the floor, the
+# switch output rising 0.1 ns late; each late rise shortens every steady high
+# phase by as much; and a pending row whose reason gives no figure
 TIMED_BAD = $(TIMED)/bad
 
-check_switch_timed_bad: $(TIMED)/ss/$(DESIGN).sdf $(TIMED_NETLIST) scripts/timed_pending.py
+check_switch_timed_bad: $(TIMED)/ss/$(DESIGN).sdf $(TIMED)/ff/$(DESIGN).sdf $(TIMED_NETLIST) scripts/timed_pending.py
 	@mkdir -p $(TIMED_BAD)
 	python3 tests/checks/mutate_netlist.py rising-edge $(TIMED_NETLIST) $(TIMED_BAD)/edge.v --flop u_clocks.enable_bc2x
 	@$(call timed_listed,ss); if $(call timed_run,$(TIMED_BAD)/edge,$(TIMED_BAD)/edge.v,$<,max,$$listed); then \
@@ -80,9 +81,9 @@ check_switch_timed_bad: $(TIMED)/ss/$(DESIGN).sdf $(TIMED_NETLIST) scripts/timed
 	@$(call timed_listed,ss); if $(call timed_run,$(TIMED_BAD)/late_rise,$(TIMED_NETLIST),$(TIMED_BAD)/late_rise.sdf,max,$$listed); then \
 	  echo "error: the timed switch check passed a steady high phase 0.4 ns short"; exit 1; fi
 	@grep -q 'fmt_clk high phase of .* shorter than 6.2375 ns' $(TIMED_BAD)/late_rise/sim.log
-	python3 tests/checks/mutate_netlist.py sdf-delay $< $(TIMED_BAD)/short_high.sdf \
+	python3 tests/checks/mutate_netlist.py sdf-delay $(TIMED)/ff/$(DESIGN).sdf $(TIMED_BAD)/short_high.sdf \
 	  --instance u_clocks.u_fmt_nand --path "B Y" --add 0.1 --edge rise
-	@$(call timed_listed,ss); if $(call timed_run,$(TIMED_BAD)/short_high,$(TIMED_NETLIST),$(TIMED_BAD)/short_high.sdf,max,$$listed); then \
+	@$(call timed_listed,ff); if $(call timed_run,$(TIMED_BAD)/short_high,$(TIMED_NETLIST),$(TIMED_BAD)/short_high.sdf,min,$$listed); then \
 	  echo "error: the timed switch check passed a steady high phase 0.1 ns short"; exit 1; fi
 	@grep -q 'fmt_clk high phase of .* shorter than 6.2375 ns' $(TIMED_BAD)/short_high/sim.log
 	@printf '%s.high_phase   high phases are short\n' $(TIMED_CHECK) > $(TIMED_BAD)/pending
