@@ -30,8 +30,10 @@ PINS = {
     "inv": ("A", "Y", {}),
     "clkbuf": ("A", "X", {}),
     "buf": ("A", "X", {}),
+    "o21ai": ("A1", "Y", {"A2": 0, "B1": 1}),
+    "nand3": ("A", "Y", {"B": 1, "C": 1}),
 }
-INVERTING = {"mux2i", "nand2", "nor2", "clkinv", "inv"}
+INVERTING = {"mux2i", "nand2", "nor2", "clkinv", "inv", "o21ai", "nand3"}
 
 # loads in pF: a tree's first stage on three bands, a switch leg input with
 # the enable flop's clock inverter, one NAND input, the hclk root buffer
@@ -78,6 +80,20 @@ CANDIDATES = [
      [("mux2_8", 0.031), ("and2_4", NAND_INPUT), ("or2_4", LEAD), ("clkinv_8", FMT_TRUNKS)]),
     ("nand2_4, nand2_8, nand2_4, nand2_8", "fmt5",
      [("nand2_4", NAND_INPUT), ("nand2_8", BC_ROOT), ("nand2_4", NAND_INPUT), ("nand2_8", FMT_TRUNKS)]),
+    # leg gates that rise later than they fall: an o21ai with A2 held low is
+    # the NAND of A1 and B1 and rises through two PMOS devices in series
+    ("nand2_4, nand2_8, o21ai_4, nand2_8", "fmt10",
+     [("nand2_4", NAND_INPUT), ("nand2_8", LEG), ("o21ai_4", 1.5 * NAND_INPUT), ("nand2_8", FMT_TRUNKS)]),
+    ("nand2_4, nand2_8, o21ai_4, nand2_4", "fmt10",
+     [("nand2_4", NAND_INPUT), ("nand2_8", LEG), ("o21ai_4", 1.5 * NAND_INPUT), ("nand2_4", FMT_TRUNKS)]),
+    ("nand2_4, nand2_8, o21ai_2, nand2_8", "fmt10",
+     [("nand2_4", NAND_INPUT), ("nand2_8", LEG), ("o21ai_2", 1.5 * NAND_INPUT), ("nand2_8", FMT_TRUNKS)]),
+    ("nand2_4, nand2_8, nand2_4, nand3_4", "fmt10",
+     [("nand2_4", NAND_INPUT), ("nand2_8", LEG), ("nand2_4", 1.5 * NAND_INPUT), ("nand3_4", FMT_TRUNKS)]),
+    ("nand2_4, nand2_8, nand2_4, nand2_8 at the same load", "fmt10",
+     [("nand2_4", NAND_INPUT), ("nand2_8", LEG), ("nand2_4", 1.5 * NAND_INPUT), ("nand2_8", FMT_TRUNKS)]),
+    ("nand2_4, nand2_8, o21ai_4, nand2_8", "fmt5",
+     [("nand2_4", NAND_INPUT), ("nand2_8", BC_ROOT), ("o21ai_4", 1.5 * NAND_INPUT), ("nand2_8", FMT_TRUNKS)]),
 ]
 
 
