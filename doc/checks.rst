@@ -426,12 +426,13 @@ corner, as ``shortest high phase ss 6.142 ns, ff 6.176 ns``
 1 ps under that figure, reports ``FAIL high_phase`` with the count and the
 shortest phase, and ends with ``timed rate switch passed but for the listed
 high phase miss``; a shorter phase still fails, and so does a row without
-figures. ``check_switch_timed_bad`` runs the bench at ss, with the pending
-list's figure in force, on the rising-edge mutant of ``u_clocks.enable_bc2x``
-and on an SDF that delays that enable by 5.5 ns, each of which must fail on a
-short high phase, and on SDFs that delay the rise of the switch output by
-0.4 ns and by 0.1 ns, which must fail on the 6.2375 ns floor; a pending row
-without figures must fail to read.
+figures. ``check_switch_timed_bad`` runs the bench with the pending list's
+figure for the corner in force: at ss on the rising-edge mutant of
+``u_clocks.enable_bc2x`` and on an SDF that delays that enable by 5.5 ns, each
+of which must fail on a short high phase, and on an SDF that delays the rise
+of the switch output by 0.4 ns; at ff, where the high phase lies nearest the
+floor, on one that delays it by 0.1 ns. Both late rises must fail on the
+6.2375 ns floor. A pending row without figures must fail to read.
 
 Layout gate
 -----------

@@ -329,7 +329,11 @@ half the period on ``core_clk`` and 0.127 ns on ``fmt_clk`` at the slow corner,
 and within 0.074 ns at the fast one, against 0.3 ns. At most registers it is
 now shorter than half the period: at the farthest ``core_clk`` register the
 entry's NAND pair takes 0.070 ns, the clock gate 0.082 ns and the gated tree's
-root 0.040 ns. The ``bc_clk`` and ``hclk`` high phases, recorded but not
+root 0.040 ns. On ``fmt_clk`` the high phase is therefore shorter than the
+requirement's narrowest pulse, half the ``bc2x_clk`` period (6.2375 ns), at
+every register: 6.110 to 6.182 ns at ss and 6.173 to 6.199 ns at ff, a listed
+miss (Kingaroy-TPP integration notes, Resets and rate change). The
+``bc_clk`` and ``hclk`` high phases, recorded but not
 judged, lie within 0.095 and 0.079 ns at the slow corner. In release 1.2.1
 the ``mux2_8`` multiplexers and the ``or2_4`` switch made the high phase up to
 0.397 ns (``core_clk``) and 0.653 ns (``fmt_clk``) longer than half the

@@ -303,7 +303,12 @@ and r34.
      - 8 of 8
      - 8 of 8
      - 8 of 8
-   * - timed rate switch at ss and ff
+   * - timed rate switch at ss and ff: shortest ``fmt_clk`` high phase
+       against 6.2375 ns, half the faster period (run t21)
+     - 6.142, 6.176 ns, missed, listed
+     - not run with this floor
+     - 6.144, 6.176 ns, missed, listed
+   * - timed rate switch at ss and ff: low phases, realignment
      - pass
      - pass
      - pass

@@ -242,14 +242,18 @@ Resets and rate change
 100 ns, in either order. The rate change is a write of the rate register
 followed by the sequence in the Kingaroy-TPP specification (Rate change). The
 switch was simulated on the routed netlist with SDF delays at ss and ff
-(``make check_switch_timed``, run r34): no ``fmt_clk`` phase shorter than the
-steady 10.24 Gb/s phase of its kind at the same point, no steady phase shorter
-than 5.9375 ns, frames realigned within four crossings, and no timing-check
-violation but at synchronizer first stages. Frames were back at most 0.85
-crossings after the write. The steady phases at 10.24 Gb/s at the sampled
-registers are 6.14 to 6.18 ns high and 6.29 to 6.33 ns low at ss, and 6.18 to
-6.20 ns high and 6.28 to 6.30 ns low at ff, so every steady phase lies within
-0.10 ns of the nominal 6.2375 ns. The registers' own pulse-width checks pass.
+(``make check_switch_timed``, run t21 on the layout of r34): the switch cuts
+no phase, no low phase is shorter than the steady 10.24 Gb/s low phase at the
+same point, frames realign within four crossings (at most 0.85 crossings
+after the write), and no timing check fires but at synchronizer first stages.
+The shortest ``fmt_clk`` high phase is the steady one at 10.24 Gb/s: 6.142 ns
+at ss and 6.176 ns at ff at the sampled registers, and 6.198 and 6.217 ns at
+the switch output, which misses the requirement that no pulse be narrower than
+half the faster period, 6.2375 ns; static timing gives 6.110 ns at ss over
+all ``fmt_clk`` registers. The steady low phases are 6.29 to 6.33 ns at ss and
+6.28 to 6.30 ns at ff, so every steady phase at the sampled registers lies
+within 0.10 ns of 6.2375 ns. The registers' own pulse-width checks pass. The
+ECO's layout gives the same figures to 3 ps.
 
 Scan
 ----

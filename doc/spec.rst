@@ -79,9 +79,13 @@ multiplexed ``bc_clk`` and ``bc2x_clk`` and gives ``fmt_clk``. It has one
 enable flop per leg, clocked on the falling edge of that leg and cross-coupled
 with the other leg's enable, and gates each leg with a NAND into a NAND that
 joins the legs. A leg is enabled only after the other leg's enable has fallen,
-and enables change only while their leg is low, so no ``fmt_clk`` pulse is
-shorter than a high phase of ``bc2x_clk`` (6.24 ns). The select comes from the
-rate register in the core domain through a ``bc_clk`` register. In
+and enables change only while their leg is low, so the switch cuts no pulse.
+The clock path delays the rising edge more than the falling one, so that the
+``fmt_clk`` high phase at 10.24 Gb/s is 6.142 ns at ss at the registers that
+the timed simulation watches (6.110 ns over all registers by static timing),
+a miss of the requirement that no pulse be narrower than half the
+``bc2x_clk`` period (6.2375 ns). The select comes from the rate register in
+the core domain through a ``bc_clk`` register. In
 ``scan_mode`` the switch is held on its ``bc_clk`` leg. The two enable flops
 are the only flops outside the scan chains.
 
@@ -477,7 +481,9 @@ needs one ``bc_clk`` period on the new clock to find the word phase, and
 ``ser_valid`` returns with the first word of a crossing, packed in the new
 format and with its normal latency. ``ser_valid`` goes low at most two
 crossings after the end of the AHB write, and returns at most four crossings
-after it. No ``fmt_clk`` pulse is shorter than 6.2 ns.
+after it. The switch cuts no ``fmt_clk`` pulse; the shortest high phase is the
+steady one at 10.24 Gb/s, 6.142 ns at ss, which misses the 6.2375 ns of half
+the faster period (Clocks).
 
 Resets
 ------

@@ -692,3 +692,23 @@ standard-cell area.
      - 0 (KLayout: none)
      - 39,767, 672,459 (sign-off, ECO)
      - `Release run of 1.4.1 from a clean checkout <s20_release.rst>`_
+   * - t21
+     - 25a2c50 (working tree: pending list, documents)
+     - timed switch check with the 6.2375 ns high-phase floor on r34 and e13 rebuilt byte-identical (fb42476f, 2c66fb6a): missed, listed (6.142 ns at ss, 6.176 ns at ff)
+     - as s19 and e13
+     -
+     -
+     -
+     -
+     - figures as s14 and e13
+     - `The narrowest fmt_clk pulse <t21_high_phase.rst>`_
+   * - t22
+     - 4863ed7 (branch high-phase)
+     - trial, not taken: o21ai_4 switch leg gates, new layout (ea29fc65) meets the floor (6.383 ns at ss, 6.272 ns at ff); its tower mask ECO adds 474 cells (goal 398), 12 pins over slew
+     - +0.253 (ss, sign-off); ECO +0.137
+     -
+     - +0.082 (ff); ECO +0.083
+     -
+     -
+     -
+     - `The narrowest fmt_clk pulse <t21_high_phase.rst>`_
