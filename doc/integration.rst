@@ -264,8 +264,8 @@ The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
 outside the chains. ``scan_mode`` must change only while every clock is low.
 ``rst_n`` and ``hresetn`` must both be asserted after it falls, and the tables
 loaded again, since a shift leaves every register and the tables undefined
-(Kingaroy-TPP specification, Clocks). Capture is not a timed mode (constraints document, Scan
-capture).
+(Kingaroy-TPP specification, Clocks). Capture is not a timed mode
+(constraints document, Scan capture).
 
 Power grid
 ----------

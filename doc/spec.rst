@@ -85,15 +85,15 @@ The clock path delays the rising edge more than the falling one, so that the
 the timed simulation watches (6.110 ns over all registers by static timing),
 a miss of the requirement that no pulse be narrower than half the
 ``bc2x_clk`` period (6.2375 ns). The select comes from the rate register in
-the core domain through a ``bc_clk`` register. In
-``scan_mode`` the switch is held on its ``bc_clk`` leg. The two enable flops
-are the only flops outside the scan chains.
+the core domain through a ``bc_clk`` register. In ``scan_mode`` the switch
+is held on its ``bc_clk`` leg. The two enable flops are the only flops outside
+the scan chains.
 
 ``scan_mode`` is static. It must change only while ``scan_clk`` and the
-functional clocks are low. ``rst_n`` and ``hresetn`` must both be asserted after
-it falls and before functional operation, and the tables loaded again, since a
-shift leaves every register and the tables undefined. When ``scan_mode`` falls, both legs of every test
-multiplexer are closed for the delay of ``u_scan_mode_inv``, and a clock that
+functional clocks are low. ``rst_n`` and ``hresetn`` must both be asserted
+after it falls and before functional operation, and the tables loaded again,
+since a shift leaves every register and the tables undefined. When
+``scan_mode`` falls, both legs of every test multiplexer are closed for the delay of ``u_scan_mode_inv``, and a clock that
 is high at that moment would see an extra falling edge.
 
 The switch takes its ``bc_clk`` leg from a second output NAND of the
@@ -482,8 +482,9 @@ needs one ``bc_clk`` period on the new clock to find the word phase, and
 format and with its normal latency. ``ser_valid`` goes low at most two
 crossings after the end of the AHB write, and returns at most four crossings
 after it. The switch cuts no ``fmt_clk`` pulse; the shortest high phase is the
-steady one at 10.24 Gb/s, 6.142 ns at ss, which misses the 6.2375 ns of half
-the faster period (Clocks).
+steady one at 10.24 Gb/s, 6.110 ns at ss over all registers (6.142 ns at those
+that the timed simulation watches), which misses the 6.2375 ns of half the
+faster period (Clocks).
 
 Resets
 ------
@@ -538,10 +539,11 @@ Running state
 After ``rst_n`` the core enters the running state when the slot counter has
 locked (which needs the ``bc_clk`` domain out of reset), five crossings have
 then filled the filter history, and a copied crossing shows that a crossing
-with ``dig_bcr`` high has been captured since reset. Counting the crossings copied after the lock from 1, the
-first valid crossing is the sixth, or the first later one whose copy shows
-that a crossing with ``dig_bcr`` high has been captured since reset (that
-crossing or an earlier one). Every crossing after the first valid one is valid.
+with ``dig_bcr`` high has been captured since reset. Counting the crossings
+copied after the lock from 1, the first valid crossing is the sixth, or the
+first later one whose copy shows that a crossing with ``dig_bcr`` high has been
+captured since reset (that crossing or an earlier one). Every crossing after
+the first valid one is valid.
 Before it no average is updated and ``ser_valid`` stays low.
 The running state ends only with ``rst_n``.
 
